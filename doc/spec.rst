@@ -1,0 +1,345 @@
+Idstein-PDNP specification
+==========================
+
+Idstein-PDNP is the pattern-dependent noise-predictive soft detector of the read-channel SoC. It takes two equalized
+6-bit samples per clk_sym cycle and delivers two 6-bit max-log LLRs with their hard decisions per cycle, 2 Gb/s
+sustained at 1.0 GHz. The detector runs on clk_sym. An LMS engine on clk_half adapts the predictor coefficients, a
+statistics unit on clk_qtr accumulates noise sums into four memories, a loader fills the coefficient bank from two
+coefficient memories on a head switch, and a daisy-chained ring gives access to every register and memory. The write
+path's 144-bit bus passes through the block on clk_wr. Ports, registers, the ring protocol and the resets are given
+in the interface specification (``interface.rst``). This document fixes the arithmetic and the timing exactly, so that
+the reference model in ``model/`` and the RTL agree bit for bit.
+
+The block is one flat level, ``pdnp``, built with the parameter ``NUM_CONDITIONS`` (8 by default, 4 to 12 accepted).
+
+Detection
+---------
+
+Samples and target
+~~~~~~~~~~~~~~~~~~
+
+Samples are 6-bit two's complement numbers. The pair presented on ``smp_data`` holds the earlier sample ``y[2i]`` in
+bits 5:0 and the later sample ``y[2i+1]`` in bits 11:6. The recorded bits are ``b[k]``. The target is a two-tap
+partial response, so the ideal sample depends on two bits. Its four values are the registers LEVEL0 to LEVEL3, indexed
+by ``p = 2*b[k-1] + b[k]``. The noise estimate of a sample under a 2-bit pattern is
+
+.. code-block:: text
+
+   n(y, p) = y - LEVEL[p]                7-bit two's complement, -63 to 63
+
+Samples and bits are numbered only over valid pairs: an invalid cycle carries no sample and moves no history.
+
+Hypotheses and conditions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whitening predictor of sample ``k`` uses the noise of ``k``, ``k-1`` and ``k-2``, so its metric depends on the
+four bits ``b[k-3..k]``. Such a 4-bit pattern is a hypothesis ``h = 8*b[k-3] + 4*b[k-2] + 2*b[k-1] + b[k]``. Each
+sample of a pair has 16 hypotheses, so there are 32 hypothesis units. For hypothesis ``h`` of sample ``k``:
+
+.. code-block:: text
+
+   n0 = n(y[k],   h mod 4)
+   n1 = n(y[k-1], (h div 2) mod 4)
+   n2 = n(y[k-2], h div 4)
+
+The register MAP[h] (4 bits) gives the hypothesis its condition ``c``. One coefficient set per condition serves both
+samples of the pair. A set holds the taps ``p1`` and ``p2`` (8-bit two's complement, value/64), the bias ``beta``
+(8-bit two's complement, in quarter sample steps), the inverse variance ``ivar`` (8-bit unsigned) and the log-variance
+term ``lv`` (6-bit unsigned), which the bank derives from ``ivar``.
+
+Hypothesis metric
+~~~~~~~~~~~~~~~~~
+
+All shifts of signed values are arithmetic (floor). The hypothesis metric ``hm`` is
+
+.. code-block:: text
+
+   acc = p1*n1 + p2*n2                   16-bit two's complement
+   e   = 4*n0 - (acc >>> 4) - beta       12-bit two's complement
+   d   = clamp(e, -128, 127)
+   sq  = d*d                             0 to 16384
+   m   = (sq * ivar) >> 11               0 to 2040
+   hm  = min(m + lv, 1023)               10 bits
+
+``d`` is the whitened, bias-corrected noise in quarter sample steps. With ``ivar = 1024 / sigma^2`` (``sigma`` in
+sample steps), ``m`` is eight times ``d^2 / sigma^2`` and ``lv`` is eight times ``ln(sigma^2)`` up to a constant, so
+``hm`` is sixteen times the negative log-likelihood of the hypothesis.
+
+The log-variance term is a piecewise-linear ``8*ln(255/ivar)``. With ``q = floor(log2(ivar))`` and ``f`` the three
+bits below the leading one of ``ivar`` (zero where ``ivar`` has fewer bits):
+
+.. code-block:: text
+
+   lv = 44                                   for ivar = 0
+   lv = ((64 - 8*q - f) * 11) >> 4           otherwise (0 for ivar = 255, 5 for 128, 44 for 1)
+
+Trellis
+~~~~~~~
+
+The state holds the three newest decided bits, ``s = 4*b[2i-3] + 2*b[2i-2] + b[2i-1]`` before pair ``i``. A radix-4
+step takes the pair and two new bits ``b0 = b[2i]`` and ``b1 = b[2i+1]``. The branch from state ``s`` with bits
+``(b0, b1)`` has the metric
+
+.. code-block:: text
+
+   bm = hm_first[2*s + b0] + hm_second[4*(s mod 4) + 2*b0 + b1]          11 bits
+
+and leads to ``s' = 4*(s mod 2) + 2*b0 + b1``. No branch metric waits for a decision, because every bit that a noise
+term or a condition needs is part of the branch.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+Path metrics ``pm[s]`` are 14-bit numbers taken modulo 2^14, cleared by reset. The predecessors of ``s'`` are
+``pred_j = 2*j + (s' div 4)`` for ``j = 0..3``, and the branch bits are ``b0 = (s' div 2) mod 2`` and
+``b1 = s' mod 2``. For each ``s'``:
+
+.. code-block:: text
+
+   cand_j = (pm[pred_j] + bm(pred_j, b0, b1)) mod 2^14
+   x before y  if  ((x - y) mod 2^14) >= 2^13
+   w      = the lowest j whose cand_j has no other candidate before it
+   pm'[s'] = cand_w      dec[s'] = w
+   delta_j = min(((cand_j - cand_w) mod 2^14) >> 3, 31)      for j != w
+
+The spread of the path metrics stays below ``2 * 2046``, because every state is reachable from every other in two
+steps, so candidates differ by less than 6,138 and the modulo order is a true order. ``delta_j`` is the metric
+difference in LLR units (one unit is half a nat). A step is taken only for a valid pair.
+
+Soft output
+~~~~~~~~~~~
+
+Every state keeps a survivor of 24 bits ``S[s][0..23]`` and a 5-bit reliability ``R[s][q]`` for each bit. Position 0
+is the newest bit. Reset clears every ``S`` to 0 and sets every ``R`` to 31. On each step, for every ``s'`` with
+winner ``w`` and predecessors ``pred_j``:
+
+.. code-block:: text
+
+   S'[s'][0] = b1          S'[s'][1] = b0          R'[s'][0] = R'[s'][1] = 31
+   for q = 2..23, with v = S[pred_w][q-2]:
+     S'[s'][q] = v
+     t_j = delta_j                                   if S[pred_j][q-2] != v
+     t_j = min(delta_j + R[pred_j][q-2], 31)         otherwise
+     R'[s'][q] = min(R[pred_w][q-2], min over j != w of t_j)
+
+This is the bidirectional (Battail) update, which gives max-log reliabilities within the window. The best state
+``best(t)`` after step ``t`` is the lowest index whose path metric has no other before it.
+
+Release
+~~~~~~~
+
+A valid pair leaves exactly 22 clk_sym cycles after it was sampled, whatever follows it. Pair ``p`` sampled at edge
+``a`` is read after the step of the last valid pair sampled up to edge ``a + 11``. With ``n`` valid pairs sampled at
+edges ``a + 1`` to ``a + 11`` (0 to 11), that is step ``t = p + n``, and the pair's bits lie at depth ``n``: its first
+bit at position ``2n + 1`` and its second bit at ``2n``. For a continuous stream ``n = 11``, which is the full 24-bit
+window. After a gap or at the end of a sector the last pairs leave with a shorter window.
+
+For each bit of the pair at position ``q``, with ``best = best(t)``:
+
+.. code-block:: text
+
+   hard = S[best][q]
+   end  = min over s with S[s][q] != hard of min(((pm[s] - pm[best]) mod 2^14) >> 3, 31), or 31 if there is none
+   mag  = min(R[best][q], end)
+   llr  = +mag if hard = 1, -mag if hard = 0            6-bit two's complement
+
+The end term takes the competing end states into account. Without it, the newest bits of a pair that leaves before its
+window has filled would keep the initial reliability of 31, because the paths that merge into one state agree in its
+three newest bits. A positive LLR favours a 1.
+
+Tentative decisions
+~~~~~~~~~~~~~~~~~~~
+
+After step ``t`` the best state's survivor gives tentative decisions for pair ``p = t - 2`` at a depth of four bits:
+``b[2p+1] = S[best][4]``, ``b[2p] = S[best][5]`` and the older bits ``b[2p-1..2p-5]`` at positions 6 to 10. The
+tentative record carries these seven bits and the samples ``y[2p-2]`` to ``y[2p+1]``. Samples from before the first
+valid pair after reset are 0. The first two steps after reset give no record.
+
+Pipeline
+~~~~~~~~
+
+Edges are counted from the clk_sym edge ``a`` at which a pair is sampled into the input register. Every stage carries
+a valid flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registered result
+   * - a
+     - input register
+   * - a+1
+     - noise estimates of both samples under all four patterns
+   * - a+2
+     - noise history: estimates of the four samples ``y[2i-2..2i+1]``
+   * - a+3
+     - predictor products ``p1*n1``, ``p2*n2`` of all 32 hypotheses
+   * - a+4
+     - ``d`` of all 32 hypotheses
+   * - a+5
+     - ``hm`` of all 32 hypotheses
+   * - a+6
+     - 32 branch metrics
+   * - a+7
+     - path metrics, decisions, ``delta``
+   * - a+8
+     - survivors and reliabilities after the step of this pair, best state and the metrics relative to it
+   * - a+19
+     - the release snapshot of the pair sampled at ``a``
+   * - a+20
+     - hard decisions, reliabilities and end terms at the release depth
+   * - a+21
+     - output register; the LLRs are sampled by the decoder at ``a+22``
+
+Sample to LLR is therefore 22 cycles, within the budget of 28. The active coefficients reach a hypothesis unit through
+a select register per hypothesis that loads ``active[MAP[h]]`` at every edge. Pair ``a`` therefore uses the taps of the
+active copy as they stood after edge ``a+1``, the bias as after ``a+2``, and ``ivar`` and ``lv`` as after ``a+3``. A
+change of MAP or LEVEL while pairs are in the pipeline gives those pairs undefined LLRs.
+
+Adaptation
+----------
+
+Coefficient bank
+~~~~~~~~~~~~~~~~
+
+The bank holds, for every condition, a shadow set at LMS precision on clk_half and an active set at datapath precision
+on clk_sym. Shadow fields are 16 bits: ``P1``, ``P2`` and ``B`` two's complement, ``V`` unsigned. The active copy
+loads at every clk_sym edge ``p1 = P1 >>> 8``, ``p2 = P2 >>> 8``, ``beta = B >>> 8``, ``ivar = V >> 8`` and ``lv``
+computed from that ``ivar``, so a shadow write at a clk_half edge ``W`` is in the active copy after edge ``W + 1``.
+Reset sets ``P1 = P2 = B = 0`` and ``V = 0x8000`` (``ivar`` 128) for every condition.
+
+LMS engine
+~~~~~~~~~~
+
+The tentative record is registered at the clk_sym edge after its step. At each clk_half edge ``H`` the LMS engine takes
+the newest record registered at edge ``H-2`` or ``H-1``, or none, so a record is never used twice and a record
+followed by a newer one before the next clk_half edge is dropped. The engine then works in three clk_half stages.
+
+Stage 1, from ``H`` to ``H+2``. For both samples of the record, with the shadow as it stood after ``H``, the condition
+``c = MAP[h]``, the noise terms and ``d`` and ``m`` are formed exactly as in the detector, using ``P1 >>> 8``,
+``P2 >>> 8``, ``B >>> 8`` and ``V >> 8``. The first sample is ``y[2p]`` with hypothesis ``b[2p-3..2p]``, the second
+``y[2p+1]`` with ``b[2p-2..2p+1]``.
+
+Stage 2, from ``H+2`` to ``H+4``. Increments, with the step shifts of LMS_STEP:
+
+.. code-block:: text
+
+   dP1 = (d * n1) >>> mu_tap
+   dP2 = (d * n2) >>> mu_tap
+   dB  = (d * 256) >>> mu_bias
+   dV  = ((8 - min(m, 63)) * 256) >>> mu_ivar
+
+When both samples fall into one condition, their increments are added into one write.
+
+Stage 3, at edge ``H+6``. Each enabled field of each written condition becomes the shadow value as it stood after
+``H+4`` plus its increment, saturated to ``[-32768, 32767]`` for ``P1``, ``P2`` and ``B`` and to ``[256, 65535]`` for
+``V``. CTRL enables the taps, the bias and ``V`` separately. A loader or ring write to the same field at the same edge
+wins, and the LMS increment of that field is lost.
+
+``V`` settles where ``m`` averages 8, which is ``ivar = 1024 / sigma^2``. The error of stage 1 uses a shadow that
+lacks the last two updates, which is the usual delayed LMS.
+
+Loop latency
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - clk_sym cycles
+   * - Tentative decision (step edge) to record registered
+     - 1
+   * - Record to LMS capture
+     - 1 to 2
+   * - LMS stages
+     - 6
+   * - Shadow write to active copy
+     - 1
+   * - Active copy to the select register of a hypothesis unit
+     - 1
+   * - Total, budget 14
+     - 10 to 11
+
+Statistics
+----------
+
+Every tentative record registered at a clk_sym edge of divider phase ``j`` (0 to 3, see Clocks) goes to statistics
+memory ``j`` while CTRL.stats_en is set, so each memory takes at most one sample per clk_qtr cycle, and only the first
+sample of each pair is counted. The sample is ``y[2p]`` with ``nz = y[2p] - LEVEL[2*b[2p-1] + b[2p]]`` and the word
+address is the 6-bit pattern ``b[2p-5..2p]`` with the oldest bit as the most significant. A 64-bit word holds
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 13:0
+     - count
+   * - 34:14
+     - sum of ``nz``, two's complement
+   * - 60:35
+     - sum of ``nz^2``
+   * - 63:61
+     - zero
+
+A word whose count has reached 16383 is left unchanged, so no field can overflow. Each memory performs at most one
+read-modify-write per clk_qtr cycle, and a sample that meets the previous sample's write to the same word takes the
+written value, so back-to-back samples of one pattern are both counted. The clear command writes zero to all 64 words
+of the four memories in 64 clk_qtr cycles. Records that arrive during the clear are not counted. Memory contents
+survive a reset, but a word under update when ``rst_sym_n`` falls can be lost.
+
+Coefficient memories and loader
+-------------------------------
+
+The two 256x64 coefficient memories hold sets for 80 head-and-zone combinations. Set ``k`` uses words ``3k`` to
+``3k+2`` of both memories. Condition ``c = 4*w + 2*m + h`` lies in word ``3k + w`` of memory ``m``, in bits
+``32h+31`` to ``32h``, as ``p1`` (bits 7:0), ``p2``, ``beta`` and ``ivar`` (bits 31:24). Twelve conditions fit, so 80
+sets use 240 words at every accepted size, and conditions at or above NUM_CONDITIONS are ignored.
+
+A write of HEAD_SET starts a load. The loader reads the three words of both memories and writes each condition's
+shadow set as ``P1 = p1 << 8``, ``P2 = p2 << 8``, ``B = beta << 8`` and ``V = ivar << 8``. STATUS.loader_busy is set
+from the register write until the last shadow write, at most 8 clk_qtr cycles. Pairs in the pipeline during a load
+use old and new coefficients in an order that is free.
+
+Clocks
+------
+
+clk_half and clk_qtr come from two clock gates beside the clk_sym root, enabled by a 2-bit counter on clk_sym. The
+divider phase of a clk_sym edge is the counter value after it. clk_half rises at the clk_sym edges of phase 0 and 2,
+clk_qtr at those of phase 0, so every divided edge coincides with a clk_sym edge and every clk_qtr edge is also a
+clk_half edge. The counter is cleared in the first clk_sym cycle of a reset and counts on through it, and the reset is
+released at a phase-0 edge for all three domains at once, so the first pair after reset always meets the same divider
+phase. The reset sequence is given in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Runs
+   * - clk_sym
+     - 1.0 ns
+     - port, west
+     - detector, active bank, divider
+   * - clk_half
+     - 2.0 ns
+     - clock gate on clk_sym
+     - LMS engine, shadow bank
+   * - clk_qtr
+     - 4.0 ns
+     - clock gate on clk_sym
+     - statistics, loader, register file, memories
+   * - clk_wr
+     - 2.0 ns
+     - port, north
+     - write pass-through
+   * - clk_ring
+     - 10.0 ns
+     - port, west
+     - ring node
+
+Every path among clk_sym, clk_half and clk_qtr is timed at its true edges, so a clk_sym to clk_half path gets one
+clk_sym period when it leaves between clk_half edges. clk_wr and clk_ring are asynchronous. The only crossing into or
+out of clk_ring is the request and acknowledge handshake of the ring node, with two-flop synchronizers and held data.
+clk_wr has no crossing.
