@@ -28,6 +28,7 @@ by ``p = 2*b[k-1] + b[k]``. The noise estimate of a sample under a 2-bit pattern
    n(y, p) = y - LEVEL[p]                7-bit two's complement, -63 to 63
 
 Samples and bits are numbered only over valid pairs: an invalid cycle carries no sample and moves no history.
+Samples from before the first valid pair after reset are 0, so their noise estimates are ``-LEVEL[p]``.
 
 Hypotheses and conditions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -66,7 +67,7 @@ sample steps), ``m`` is eight times ``d^2 / sigma^2`` and ``lv`` is eight times 
 ``hm`` is sixteen times the negative log-likelihood of the hypothesis.
 
 The log-variance term is a piecewise-linear ``8*ln(255/ivar)``. With ``q = floor(log2(ivar))`` and ``f`` the three
-bits below the leading one of ``ivar`` (zero where ``ivar`` has fewer bits):
+bits below the leading one of ``ivar``, with zeros appended where ``ivar`` has fewer (``f = (8*ivar >> q) mod 8``):
 
 .. code-block:: text
 
@@ -184,6 +185,8 @@ a valid flag.
      - path metrics, decisions, ``delta``
    * - a+8
      - survivors and reliabilities after the step of this pair, best state and the metrics relative to it
+   * - a+9
+     - tentative record of pair ``t - 2``, where ``t`` is the step of the pair sampled at ``a``
    * - a+19
      - the release snapshot of the pair sampled at ``a``
    * - a+20
@@ -224,12 +227,14 @@ Stage 2, from ``H+2`` to ``H+4``. Increments, with the step shifts of LMS_STEP:
 
 .. code-block:: text
 
-   dP1 = (d * n1) >>> mu_tap
-   dP2 = (d * n2) >>> mu_tap
+   dP1 = (d * n1 + r) >>> mu_tap          r = 2^(mu_tap - 1), or 0 where mu_tap = 0
+   dP2 = (d * n2 + r) >>> mu_tap
    dB  = (d * 256) >>> mu_bias
    dV  = ((8 - min(m, 63)) * 256) >>> mu_ivar
 
-When both samples fall into one condition, their increments are added into one write.
+The tap increments are rounded, because a plain floor shift adds a steady drift of half a step per update that is
+larger than the gradient at the usual step sizes. When both samples fall into one condition, their increments are
+added into one write.
 
 Stage 3, at edge ``H+6``. Each enabled field of each written condition becomes the shadow value as it stood after
 ``H+4`` plus its increment, saturated to ``[-32768, 32767]`` for ``P1``, ``P2`` and ``B`` and to ``[256, 65535]`` for
