@@ -48,4 +48,18 @@ package pdnp_pkg;
     logic [5:0] y_second;
   } tentative_t;
 
+  // distance of two modulo path metrics in llr units, saturated
+  function automatic logic [DELTA_BITS-1:0] metric_distance(input logic [PATH_METRIC_BITS-1:0] difference);
+    logic [PATH_METRIC_BITS-2:3] magnitude;
+    logic [DELTA_BITS:0] scaled;
+    // a negative difference is negated as its complement plus one, and the one only carries past bit 2
+    magnitude = difference[PATH_METRIC_BITS-1] ? ~difference[PATH_METRIC_BITS-2:3] : difference[PATH_METRIC_BITS-2:3];
+    scaled = {1'b0, magnitude[DELTA_BITS+2:3]}
+           + (DELTA_BITS+1)'(difference[PATH_METRIC_BITS-1] && difference[2:0] == 3'd0);
+    if (magnitude[PATH_METRIC_BITS-2:DELTA_BITS+3] != '0 || scaled[DELTA_BITS]) begin
+      return '1;
+    end
+    return scaled[DELTA_BITS-1:0];
+  endfunction
+
 endpackage
