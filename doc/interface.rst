@@ -188,12 +188,13 @@ Every other frame passes unchanged.
    * - 0x01
      - done; a read carries its data
    * - 0x02
-     - refused: not executed, because the resource was busy; the ring master may retry
+     - refused: not executed, because the resource was busy; the ring master may retry; a read carries zero data
    * - 0x03
      - error: not executed, because the address or value is invalid, the read path is in reset, or a reset interrupted
        the request; a read carries zero data
 
-A read is requested once its address bytes have arrived and a write once its last data byte has arrived. The register
+A read is requested once its address bytes have arrived and a write once its status byte has arrived, so a write in
+a frame that ends early is never made. The register
 file answers every request, done or refused, within four clk_qtr cycles, so the answer is always back before the frame
 needs it. A request that is reported refused or failed is never executed later, so a retry executes at most once.
 
@@ -338,12 +339,17 @@ rst_sym_n
 ~~~~~~~~~
 
 Let ``P`` be the first clk_sym edge at which ``rst_sym_n`` is sampled low. At edge ``P + 2`` the reset begins: the
-divider counter is cleared, so that edge has phase 0, and from ``P + 3`` every register of the read path is held in
-reset. ``llr_valid`` is low from edge ``P + 3``, and pairs sampled from ``P`` on never reach the LLR port. Let ``X`` be
+divider counter is cleared, so that edge has phase 0. The divided clocks rise at it only if it was already one of their
+edges, so no divided cycle is cut short. From ``P + 3`` every clk_sym register of the read path is held in reset, and
+every clk_half and clk_qtr register from the first edge of its clock after ``P + 2``. ``llr_valid`` is low from edge ``P + 3``, and pairs sampled from ``P`` on never reach the LLR port. Let ``X`` be
 the first edge at which ``rst_sym_n`` is sampled high again. The reset ends at ``E0``, the first edge at or after
 ``X + 2`` with divider phase 0, and the first pair that can be accepted is the one sampled at ``E0 + 1``. The minimum
 low time covers the synchronizer, two clk_qtr edges and the ring node's view of the reset. Statistics and coefficient
 memories keep their contents, except a word under update when the reset begins.
+
+The divider counter has no reset of its own and starts at any value at power-up, which serves every phase equally. A
+four-state simulation must therefore sample ``rst_sym_n`` high at one clk_sym edge before the first reset, or the counter
+stays unknown.
 
 rst_wr_n
 ~~~~~~~~

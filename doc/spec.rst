@@ -312,7 +312,8 @@ Clocks
 clk_half and clk_qtr come from two clock gates beside the clk_sym root, enabled by a 2-bit counter on clk_sym. The
 divider phase of a clk_sym edge is the counter value after it. clk_half rises at the clk_sym edges of phase 0 and 2,
 clk_qtr at those of phase 0, so every divided edge coincides with a clk_sym edge and every clk_qtr edge is also a
-clk_half edge. The counter is cleared in the first clk_sym cycle of a reset and counts on through it, and the reset is
+clk_half edge. The one exception is the edge at which a reset clears the counter, because the clock gates follow the
+count from before the clear and never cut a divided cycle short. The counter is cleared in the first clk_sym cycle of a reset and counts on through it, and the reset is
 released at a phase-0 edge for all three domains at once, so the first pair after reset always meets the same divider
 phase. The reset sequence is given in the interface specification.
 
