@@ -199,7 +199,8 @@ file answers every request, done or refused, within four clk_qtr cycles, so the 
 needs it. A request that is reported refused or failed is never executed later, so a retry executes at most once.
 
 A node starts a frame only at a valid byte that follows a cycle with ``ring_in_valid`` low, also after its reset. A
-frame that ends before its eighth byte is discarded and forwarded as received. A request that arrives while the
+frame that ends before its eighth byte is discarded and forwarded as received, and bytes that follow the eighth
+without a low cycle are forwarded unchanged and start no frame. A request that arrives while the
 previous request's handshake has not yet completed is refused.
 
 Registers
