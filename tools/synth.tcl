@@ -28,10 +28,13 @@ set_keep_registers
 if {[info exists env(SYNTH_INCLUDES)]} {
     foreach dir $env(SYNTH_INCLUDES) { read_rtl -include $dir }
 }
+if {[info exists env(SYNTH_PARAMETERS)]} {
+    foreach parameter $env(SYNTH_PARAMETERS) { read_rtl -parameter $parameter }
+}
 read_rtl -top pdnp $sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort medium
+synthesize -effort medium -stages [file dirname $netlist]/stages
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
 report_design_area > $reports/synth_area.txt

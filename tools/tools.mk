@@ -4,3 +4,8 @@ SYNTHESIS = gatesyn
 SYNTHESIS_SCRIPT = tools/synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -exit
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+STREAM = klayout -zz -r
+
+# simulation: $(call simulate,FILE_LIST,TOP) and the same for netlists, timing checks off
+simulate = poppy sim --threads $(THREADS) -f $(1) --top $(2)
+simulate_netlist = poppy sim --threads $(THREADS) -nospecify -f $(1) --top $(2)
