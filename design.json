@@ -73,6 +73,8 @@
     "plusargs": [
       "+test=workload",
       "+test=gaps",
+      "+test=lowsnr",
+      "+test=lowivar",
       "+test=samecond",
       "+test=stats",
       "+test=ring",

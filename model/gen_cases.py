@@ -138,6 +138,10 @@ def report(name, settings, stream, bits, result, cfg_count, chk_count):
     print("%s: %d cycles, %d pairs, cfg %d ops, chk %d ops" % (name, len(stream), pairs, cfg_count, chk_count))
     print("  bit errors %d of %d (%.2e), mean |llr| %.1f, llr 0 on %d bits"
           % (errors, 2 * pairs, errors / (2 * pairs), sum(magnitudes) / len(magnitudes), magnitudes.count(0)))
+    print("  |llr| below 16 on %d bits, below 31 on %d, end term smaller than the reliability on %d"
+          % (sum(m < 16 for m in magnitudes), sum(m < 31 for m in magnitudes), result.end_smaller))
+    print("  deciding end terms by best and nearest competing state: %d of 56 pairs"
+          % len(result.end_pairs))
     print("  records %d, lms captures %d (%d merged), saturated field writes %d"
           % (len(result.records), result.lms_captures, result.lms_merged, result.saturations))
     counted = sum(w[0] for memory in result.stats.words for w in memory)
@@ -209,6 +213,48 @@ def gaps(folder):
     settings = model.Settings()
     settings.ctrl = 0xF
     run_case(folder, "gaps", settings, stream, bits, touched_words)
+
+
+def short_bursts(rng, pairs):
+    valid = []
+    sent = 0
+    while sent < pairs:
+        draw = rng.random()
+        if draw < 0.4:
+            burst = 1
+        elif draw < 0.95:
+            burst = 2 + int(rng.random() * 3)
+        else:
+            burst = 12 + int(rng.random() * 20)
+        burst = min(burst, pairs - sent)
+        valid += [1] * burst
+        sent += burst
+        if sent < pairs:
+            valid += [0] * (1 + int(rng.random() * 18))
+    return valid
+
+
+# small fixed ivar keeps the metric gaps within the llr range, and short bursts release many pairs before their
+# window fills, so the end term often decides
+# the random map and ivar let every pair of best and nearest competing state decide some end term over both runs,
+# and each run leaves other lms fields off, so that a swap of the enables shows
+LOW_SNR_RUNS = (("lowsnr", 511, 905, 0xB), ("lowivar", 501, 906, 0xA))
+
+
+def low_snr(folder, name, seed, coef_seed, ctrl):
+    rng = random.Random(seed)
+    pairs = 1800
+    bits = random_bits(rng, 2 * pairs)
+    valid = short_bursts(rng, pairs)
+    channel = Channel(seed + 1, white=88, jitter=128, rise_shift=20)
+    stream = build_stream(channel, bits, valid, rng)
+
+    settings = model.Settings()
+    settings.ctrl = ctrl
+    coef_rng = random.Random(coef_seed)
+    settings.shadow = [[0, 0, 0, int(coef_rng.random() * 0x3000)] for _ in range(settings.num_conditions)]
+    settings.cond_map = [int(coef_rng.random() * settings.num_conditions) for _ in range(16)]
+    return run_case(folder, name, settings, stream, bits, touched_words)
 
 
 def samecond(folder):
@@ -289,6 +335,10 @@ def main():
     os.makedirs(folder, exist_ok=True)
     workload(folder)
     gaps(folder)
+    pairs = set()
+    for run in LOW_SNR_RUNS:
+        pairs |= set(low_snr(folder, *run).end_pairs)
+    print("low snr runs: deciding end terms for %d of 56 pairs of best and nearest competing state" % len(pairs))
     samecond(folder)
     stats(folder)
     with open(os.path.join(folder, "README.rst"), "w", newline="\n") as handle:

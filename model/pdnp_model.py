@@ -140,6 +140,8 @@ class Trellis:
         self.survivor = [[0] * WINDOW for _ in range(NUM_STATES)]
         self.reliability = [[REL_MAX] * WINDOW for _ in range(NUM_STATES)]
         self.steps = 0
+        self.end_smaller = 0
+        self.end_pairs = {}
 
     def step(self, hm_first, hm_second):
         pm = self.pm
@@ -183,10 +185,23 @@ class Trellis:
         best = self.best()
         hard = self.survivor[best][position]
         end = REL_MAX
+        nearest = []
         for state in range(NUM_STATES):
             if self.survivor[state][position] != hard:
-                end = min(end, metric_distance(self.pm[state], self.pm[best]))
+                distance = metric_distance(self.pm[state], self.pm[best])
+                if distance < end:
+                    end = distance
+                    nearest = [state]
+                elif distance == end:
+                    nearest.append(state)
         magnitude = min(self.reliability[best][position], end)
+
+        # tally of end terms that decide, by best state and a nearest competitor that stands alone
+        if end < self.reliability[best][position]:
+            self.end_smaller += 1
+            if len(nearest) == 1:
+                key = (best, nearest[0])
+                self.end_pairs[key] = self.end_pairs.get(key, 0) + 1
         return hard, magnitude if hard else -magnitude
 
     def tentative_bits(self):
@@ -306,6 +321,8 @@ class Result:
         self.lms_captures = 0
         self.lms_merged = 0
         self.saturations = 0
+        self.end_smaller = 0
+        self.end_pairs = {}
         self.shadow = None
         self.stats = None
         self.valid_cycles = []
@@ -393,6 +410,8 @@ def simulate(settings, stream, stats=None, ring_writes=None):
                 pending[cycle + 6] = writes
 
     result.out = out[:cycles]
+    result.end_smaller = trellis.end_smaller
+    result.end_pairs = trellis.end_pairs
     result.shadow = [tuple(fields) for fields in shadow]
     result.stats = stats
     result.valid_cycles = valid_cycles

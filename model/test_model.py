@@ -1,4 +1,6 @@
+import contextlib
 import filecmp
+import io
 import os
 import random
 import subprocess
@@ -134,6 +136,15 @@ def test_end_term_newest_bits():
             assert abs(llr) == min(competing + [31])
 
 
+def test_end_term_pairs():
+    pairs = set()
+    with tempfile.TemporaryDirectory() as folder, contextlib.redirect_stdout(io.StringIO()):
+        for run in cases.LOW_SNR_RUNS:
+            pairs |= set(cases.low_snr(folder, *run).end_pairs)
+    missing = [(best, other) for best in range(8) for other in range(8) if best != other and (best, other) not in pairs]
+    assert not missing, missing
+
+
 def test_release_depth():
     steps = model.release_steps(list(range(30)))
     assert [depth for _, depth in steps] == [11] * 19 + list(range(10, -1, -1))
@@ -222,7 +233,7 @@ def test_cases_current():
                        stdout=subprocess.DEVNULL)
         names = sorted(os.listdir(folder))
         _, mismatch, errors = filecmp.cmpfiles(folder, committed, names, shallow=False)
-    assert len(names) == 17 and not mismatch and not errors, mismatch + errors
+    assert len(names) == 25 and not mismatch and not errors, mismatch + errors
 
 
 def main():
