@@ -10,7 +10,8 @@ path's 144-bit bus passes through the block on clk_wr. Ports, registers, the rin
 in the interface specification (``interface.rst``). This document fixes the arithmetic and the timing exactly, so that
 the reference model in ``model/`` and the RTL agree bit for bit.
 
-The block is one flat level, ``pdnp``, built with the parameter ``NUM_CONDITIONS`` (8 by default, 4 to 12 accepted).
+The block is one flat level, ``pdnp``, built with the parameter ``NUM_CONDITIONS`` (4 to 12 accepted). The default
+of 4 brings the block nearest its planned size of 50,000 cells, although it still comes to about 74,000 (runs/sizes.rst).
 
 Detection
 ---------

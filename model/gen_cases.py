@@ -238,7 +238,7 @@ def short_bursts(rng, pairs):
 # window fills, so the end term often decides
 # the random map and ivar let every pair of best and nearest competing state decide some end term over both runs,
 # and each run leaves other lms fields off, so that a swap of the enables shows
-LOW_SNR_RUNS = (("lowsnr", 511, 905, 0xB), ("lowivar", 501, 906, 0xA))
+LOW_SNR_RUNS = (("lowsnr", 511, 906, 0xB), ("lowivar", 501, 907, 0xA))
 
 
 def low_snr(folder, name, seed, coef_seed, ctrl):
@@ -275,17 +275,14 @@ def samecond(folder):
     settings = model.Settings()
     settings.ctrl = 0x7
     settings.lms_step = 0x545
-    settings.cond_map = [0, 0, 0, 0, 0, 1, 0, 2, 0, 3, 0, 4, 5, 0, 6, 7]
+    settings.cond_map = [0, 0, 0, 0, 0, 1, 0, 2, 0, 3, 0, 1, 2, 0, 3, 3]
 
-    # low white noise drives V of condition 7 (pattern 1111) into its upper limit, P2 of condition 6
-    # starts at its lower one, and conditions 4 and 6 start at ivar 0 and 1
+    # low white noise drives V of condition 3 (pattern 1111) into its upper limit, P1 of condition 1
+    # starts near its upper limit and P2 of condition 2 at its lower one, and conditions 1 and 2 start
+    # at ivar 0 and 1
     settings.shadow = [
         [0x0C7F, -0x0481, 0x0300, 0x6000],
-        [-0x0400, 0x0840, -0x0501, 0x4000],
-        [0x0800, 0, 0x0880, 0xA07F],
-        [0, 0x0C00, -0x0200, 0x2000],
-        [0x0400, -0x0400, 0, 0x0000],
-        [0x7FF0, 0, 0, 0x8000],
+        [0x7FF0, -0x0400, 0, 0x0000],
         [0, -0x8000, 0x0200, 0x0180],
         [-0x0800, 0, -0x0380, 0xFF00],
     ]

@@ -197,7 +197,7 @@ def test_coefficient_timing():
     write_edge = 31
     for field, first_pair in ((0, write_edge), (2, write_edge - 1), (3, write_edge - 2)):
         value = 0x4000 if field < 3 else 0x0100
-        writes = {write_edge: [(c, field, value) for c in range(8)]}
+        writes = {write_edge: [(c, field, value) for c in range(settings.num_conditions)]}
         metrics = model.simulate(settings, stream, ring_writes=writes).metrics
         changed = [pair for pair in range(60) if metrics[pair] != base[pair]]
         assert changed and changed[0] == first_pair, (field, changed[:3])

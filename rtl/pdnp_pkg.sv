@@ -1,7 +1,7 @@
 package pdnp_pkg;
 
   // sizing
-  parameter int NUM_CONDITIONS = 8;
+  parameter int NUM_CONDITIONS = 4;
   parameter int CONDITION_BITS = 4;
   parameter int NUM_HYPOTHESES = 16;
   parameter int NUM_STATES = 8;
