@@ -9,3 +9,7 @@ STREAM = klayout -zz -r
 # simulation: $(call simulate,FILE_LIST,TOP) and the same for netlists, timing checks off
 simulate = poppy sim --threads $(THREADS) -f $(1) --top $(2)
 simulate_netlist = poppy sim --threads $(THREADS) -nospecify -f $(1) --top $(2)
+
+.PHONY: tools-present
+tools-present:
+	@for program in gatesyn laypnr poppy eqcheck; do command -v $$program > /dev/null || { echo "$$program is not installed"; exit 1; }; done
