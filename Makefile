@@ -9,7 +9,8 @@ DESIGN ?= design.json
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 export SYNTH_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["inc"] or []))')
 
-.PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place picture ir check-layout check-layout-cases clean FORCE
+.PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place picture cts route_global route_detail final gds \
+	handoff final_picture ir check-layout check-layout-cases clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -22,6 +23,12 @@ place_global: $(B)/4_place_global.odb
 scan_stitch: $(B)/5_scan_stitch.odb
 place: $(B)/6_place_detail.odb
 picture: $(B)/6_place_detail.png
+cts: $(B)/7_cts.odb
+route_global: $(B)/8_route_global.odb
+route_detail: $(B)/9_route_detail.odb
+final: $(B)/10_final.odb
+gds: $(B)/10_final.gds
+final_picture: $(B)/10_final.png
 
 # A stage reruns only when the content of its inputs changes: each stage depends on a digest
 # that is rewritten only when it differs.
@@ -40,6 +47,17 @@ $(eval $(call digest,place_global,$(B)/3_scan_swap.odb flow/place_global.tcl flo
 $(eval $(call digest,scan_stitch,$(B)/4_place_global.odb flow/scan_stitch.tcl flow/settings.tcl constraints/pdnp_func.sdc))
 $(eval $(call digest,place,$(B)/5_scan_stitch.odb flow/place_detail.tcl flow/timing.tcl flow/settings.tcl constraints/pdnp_func.sdc))
 $(eval $(call digest,picture,$(B)/6_place_detail.def flow/picture.tcl))
+
+TIMED := flow/settings.tcl flow/scenes.tcl constraints/pdnp_func.sdc constraints/pdnp_shift.sdc
+REPORTS := flow/summary.tcl flow/clocks.tcl
+$(eval $(call digest,cts,$(B)/6_place_detail.odb flow/cts.tcl $(TIMED) $(REPORTS)))
+$(eval $(call digest,route_global,$(B)/7_cts.odb flow/route_global.tcl $(TIMED) $(REPORTS)))
+$(eval $(call digest,route_detail,$(B)/8_route_global.odb flow/route_detail.tcl $(TIMED)))
+$(eval $(call digest,final,$(B)/9_route_detail.odb flow/final.tcl $(TIMED) $(REPORTS)))
+$(eval $(call digest,gds,$(B)/10_final.def flow/gds.py))
+$(eval $(call digest,final_picture,$(B)/10_final.def flow/picture.tcl))
+$(eval $(call digest,abstract,$(B)/10_final.odb $(B)/10_final.spef flow/abstract.tcl $(TIMED)))
+$(eval $(call digest,timing_model,$(B)/10_final.odb $(B)/10_final.spef flow/timing_model.tcl flow/settings.tcl constraints/pdnp_func.sdc))
 
 $(FLOW_NETLIST): $(B)/digest/synth
 	@mkdir -p $(@D) $(B)/reports $(B)/logs
@@ -67,6 +85,57 @@ $(B)/6_place_detail.odb $(B)/6_place_detail.def &: $(B)/digest/place
 $(B)/6_place_detail.png: $(B)/digest/picture
 	FLOW_PICTURE=6_place_detail $(PICTURE) flow/picture.tcl > $(B)/logs/picture.log 2>&1
 
+# Each stage from the clock tree on logs its wall time and peak memory.
+STAGE_TIME = /usr/bin/time -a -o $(B)/logs/stages.txt -f "$(1) %e s %M kB"
+
+$(B)/7_cts.odb $(B)/7_cts.def &: $(B)/digest/cts
+	$(call STAGE_TIME,cts) $(LAYOUT) flow/cts.tcl > $(B)/logs/cts.log 2>&1
+
+$(B)/8_route_global.odb $(B)/8_route_global.def &: $(B)/digest/route_global
+	$(call STAGE_TIME,route_global) $(LAYOUT) flow/route_global.tcl > $(B)/logs/route_global.log 2>&1
+
+$(B)/9_route_detail.odb $(B)/9_route_detail.def &: $(B)/digest/route_detail
+	$(call STAGE_TIME,route_detail) $(LAYOUT) flow/route_detail.tcl > $(B)/logs/route_detail.log 2>&1
+
+$(B)/10_final.odb $(B)/10_final.def $(B)/10_final.v $(B)/10_final.spef &: $(B)/digest/final
+	$(call STAGE_TIME,final) $(LAYOUT) flow/final.tcl > $(B)/logs/final.log 2>&1
+
+# the kit's cell layouts; the memories have none and stay black boxes
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
+STREAM_CELLS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(B)/10_final.gds: $(B)/digest/gds
+	$(call STAGE_TIME,gds) $(STREAM) flow/gds.py -rd platform=$(PLATFORM) -rd design=pdnp -rd source=$(B)/10_final.def \
+		-rd target=$@ -rd lefs="$(STREAM_LEFS)" -rd cells="$(STREAM_CELLS)" -rd allow_empty='fakeram_.*|fakeregfile_.*' \
+		> $(B)/logs/gds.log 2>&1
+
+$(B)/10_final.png: $(B)/digest/final_picture
+	FLOW_PICTURE=10_final $(PICTURE) flow/picture.tcl > $(B)/logs/final_picture.log 2>&1
+
+# hand-off views
+H := $(B)/handoff
+handoff: $(H)/pdnp.gds $(H)/pdnp.lef $(H)/pdnp_SS.lib $(H)/pdnp_FF.lib $(H)/pdnp.v $(H)/pdnp.spef $(H)/pdnp_func.sdc $(H)/pdnp_shift.sdc
+
+$(H)/pdnp.lef $(H)/pdnp_func.sdc $(H)/pdnp_shift.sdc &: $(B)/digest/abstract
+	$(LAYOUT) flow/abstract.tcl > $(B)/logs/abstract.log 2>&1
+
+$(H)/pdnp_%.lib: $(B)/digest/timing_model
+	FLOW_CORNER=$* $(LAYOUT) flow/timing_model.tcl > $(B)/logs/timing_model_$*.log 2>&1
+
+$(H)/pdnp.gds: $(B)/10_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(H)/pdnp.v: $(B)/10_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(H)/pdnp.spef: $(B)/10_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
 ir: $(B)/6_place_detail.odb flow/ir.tcl
 	$(LAYOUT) flow/ir.tcl > $(B)/logs/ir.log 2>&1
 	@grep -E 'Net  |Total power|Worstcase IR|Percentage drop' $(B)/logs/ir.log
@@ -79,3 +148,6 @@ check-layout-cases: $(B)/3_scan_swap.def $(B)/6_place_detail.def
 
 clean:
 	rm -rf $(B)
+include ci.mk
+include tools/equiv.mk
+include signoff/checks/checks.mk

@@ -158,12 +158,17 @@ proc fence {name cells box} {
     foreach cell $cells { $group addInst $cell }
 }
 # a strip along the west or east core edge, deep enough for the cells at 40% density
+# Each register also gets room for its port buffer and four hold buffers, which join the fence
+# later. Port inputs have no minimum delay, so their hold rests on these buffers alone.
 proc edge_box {cells edge from to} {
     global x0 x1 site_width
+    set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set reserve [expr {5 * [$buffer getWidth] * [$buffer getHeight] / 1e6}]
     set area 0.0
     foreach cell $cells {
         set master [$cell getMaster]
         set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+        if {[$master isSequential]} { set area [expr {$area + $reserve}] }
     }
     set depth [expr {$site_width * ceil(max(2.0, $area / (0.4 * ($to - $from))) / $site_width)}]
     if {$edge eq "west"} { return [list $x0 $from [expr {$x0 + $depth}] $to] }

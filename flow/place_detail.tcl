@@ -2,6 +2,28 @@ source flow/settings.tcl
 read_db $build/5_scan_stitch.odb
 source flow/timing.tcl
 
+# port buffers
+# Every switching port must meet a buffer. Each new buffer joins the fence of the registers that it
+# serves, so that the port registers stay beside their pins.
+buffer_ports
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer getGroup] ne "NULL"} continue
+    set groups {}
+    foreach iterm [$buffer getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        if {[$iterm getNet] eq $net || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other getInst] ne $buffer} { lappend groups [[$other getInst] getGroup] }
+        }
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1 && $groups ne "NULL"} { $groups addInst $buffer }
+}
+
 # electrical repair, then setup at the slow corner
 estimate_parasitics -placement
 repair_design

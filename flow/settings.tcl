@@ -1,20 +1,36 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(FLOW_BUILD)
 set constraints constraints/pdnp_func.sdc
+set shift_constraints constraints/pdnp_shift.sdc
 set macro_masters {fakeram_256x64 fakeregfile_64x64}
 
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {L R SL} { lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 foreach macro $macro_masters { lappend lef_files $platform/lef/$macro.lef }
 
-# timing at the slow corner
-foreach vt {LVT RVT SLVT} {
-    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                   SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+# libraries by corner, the memories' typical views in both
+foreach corner {SS FF} {
+    set libraries($corner) {}
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                       SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+            lappend libraries($corner) $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+        }
+    }
+    foreach macro $macro_masters { lappend libraries($corner) $platform/lib/NLDM/$macro.lib }
+}
+
+# Placement times at the slow corner alone. From the clock tree on, a script sets corners to
+# SS and FF before it sources this file, and flow/scenes.tcl gives each mode and corner a scene.
+if {![info exists corners]} { set corners SS }
+set loaded {}
+foreach corner $corners {
+    foreach lib $libraries($corner) {
+        if {$lib in $loaded} continue
+        read_liberty $lib
+        lappend loaded $lib
     }
 }
-foreach macro $macro_masters { read_liberty $platform/lib/NLDM/$macro.lib }
 
 # cells
 set site asap7sc7p5t

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/pdnp.v"
-def = "build/flow/6_place_detail.def"
+def = "build/flow/10_final.def"
+gds = "build/flow/10_final.gds"
 
 [[mode]]
 name = "func"
@@ -80,3 +81,38 @@ input_ns = [0.0, 5.0]
 name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sym_n"]
+to = ["u_clkgen.u_sync_reset.stage_q"]
+reason = "the read-path reset pin is asynchronous and enters its own two-flop synchronizer on clk_sym"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_wr_n"]
+to = ["u_wr_pipe.u_sync_reset.stage_q"]
+reason = "the pass-through reset pin is asynchronous and enters its own two-flop synchronizer on clk_wr"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring.u_sync_reset.stage_q"]
+reason = "the ring reset pin is asynchronous and enters its own two-flop synchronizer on clk_ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_regs.acknowledge", "u_clkgen.rst_sym"]
+reason = "request and acknowledge of the ring handshake, and the read-path reset level seen by the ring node, each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_write", "u_ring.request_address", "u_ring.request_data"]
+to = ["u_regs.write_q", "u_regs.address_q", "u_regs.data_q"]
+reason = "request fields are held from before the request rises until the acknowledge falls, and the register file loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.answer_status", "u_regs.answer_data"]
+to = ["u_ring.slot_status_q", "u_ring.slot_data_q"]
+reason = "the answer is held from before the acknowledge rises until the request falls, and the ring node loads it only on the synchronized acknowledge"

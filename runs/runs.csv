@@ -1,0 +1,10 @@
+run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
+cts1,cts,27.1,0.0,-41.6,,,10882,1bd0946,hold repair stopped in the full sample fence (RSZ-9913)
+cts2,cts,27.8,0.0,10.0,,,10880,1bd0946,edge fences with room for port and hold buffers; clk_qtr spread 70.4 ps from memories on leaf nets
+cts3,cts,27.5,0.0,10.0,,,10843,1bd0946,a clock buffer for each memory; clk_qtr spread 34.4 ps
+cts4,cts,27.7,0.0,10.0,,,10841,1bd0946,repair_clock_tree after the memories; clk_sym spread 5.1 to 14.3 ps; not kept
+flow1,gds,20.4,0.0,7.8,0,0,10847,bce349c,whole flow at 8 conditions; flow figures after extraction
+timing1,signoff timing,27.1,0.0,8.5,0,0,,bce349c,sign-off timing group alone on flow1: 8 of 8 checks pass
+full1,signoff,27.1,0.0,8.5,0,0,10859,bce349c,whole sign-off on flow1: FAIL on crossings (no [[crossing]] entries) and record (no runs/signoff.csv)
+flow2,gds,8.7,0.0,4.1,0,0,10228,5627fd9,whole flow at 4 conditions; flow figures after extraction
+full2,signoff,16.7,0.0,4.4,0,0,10240,5627fd9,whole sign-off on flow2: FAIL on crossings and record only; 27 checks pass
