@@ -1,0 +1,53 @@
+# checks of every landing
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-model ci-signoff ci-audit ci-audit-cases ci-early ci-layout
+
+CI_STEPS = ci-model ci-signoff place ci-audit ci-audit-cases ci-layout ci-early equiv
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; break; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 model/test_model.py
+
+ci-signoff:
+	signoff run signoff/pdnp.toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci
+
+# constraints match, endpoints constrained, macros legal and supplies connected, in both modes
+UNMATCHED = STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0471
+audit = AUDIT_STAGE=6_place_detail AUDIT_SDC=$(1) $(LAYOUT) flow/audit.tcl > $(2) 2>&1 \
+        && ! grep -E "$(UNMATCHED)" $(2) && grep "^AUDIT PASS" $(2)
+
+ci-audit: $(B)/6_place_detail.odb
+	@mkdir -p $(B)/logs
+	$(call audit,constraints/pdnp_func.sdc,$(B)/logs/audit_func.log)
+	$(call audit,constraints/pdnp_shift.sdc,$(B)/logs/audit_shift.log)
+
+# the audit must reject a constraint on a port that does not exist
+ci-audit-cases: $(B)/6_place_detail.odb
+	@mkdir -p $(B)/logs
+	if $(call audit,tests/cases/audit/unmatched.sdc,$(B)/logs/audit_case.log); then \
+	    echo "audit passed a constraint that matches nothing"; exit 1; fi
+	grep -q "STA-0366" $(B)/logs/audit_case.log
+
+ci-layout: check-layout check-layout-cases
+
+ci-early: $(B)/6_place_detail.def
+	signoff run signoff/pdnp.toml --early $(B)/6_place_detail.def -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# synthesis at both ends of the accepted range of conditions
+.PHONY: sizes
+sizes: $(B)/sizes/conditions_4.txt $(B)/sizes/conditions_12.txt
+
+$(B)/sizes/conditions_%.txt: $(B)/digest/synth
+	@mkdir -p $(@D)/$*
+	SYNTH_PARAMETERS=NUM_CONDITIONS=$* $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(@D)/$*/pdnp.v $(@D)/$* $(THREADS) constraints/pdnp_func.sdc $(RTL) > $(@D)/$*/synth.log 2>&1
+	grep FLOW-040 $(@D)/$*/synth.log > $@
