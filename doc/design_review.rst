@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in it, with concrete cases worked through it
+step by step. Each row is a fault that was shown with a failing case, the fix that the specification carries, and the
+test or run that covers it. A case marked open has no covering test yet.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a three-tap target, the oldest noise term of the first sample needs the bit before the state, which the
+       ACS decides four cycles after the branch metrics need it, so the one-cycle recursion cannot close.
+     - high
+     - Two-tap target: target memory one and predictor order two give eight states, and every bit that a noise term
+       or a condition needs belongs to the branch.
+     - bench runs workload, gaps and samecond against the model; placed timing of the ACS loop (runs/)
+   * - R2
+     - A detector that holds on invalid cycles keeps a pair waiting for later samples: a 10-cycle gap gives 32 cycles
+       of latency, and the last pairs of a sector wait for the next sector.
+     - high
+     - Release by age: every valid pair leaves 22 cycles after it entered, read at the depth reached by then.
+     - bench run gaps (latency of every pair, short-window LLRs against the model)
+   * - R3
+     - Coefficients per condition and sample phase need 576 bits a set at 12 conditions, so 80 sets do not fit the two
+       256x64 memories.
+     - high
+     - One set per condition for both samples, 32 bits a condition, three words of each memory a set, 240 words for
+       80 sets. A map entry naming a missing condition is refused.
+     - synthesis at 4, 8 and 12 conditions (runs/); bench runs headswitch, ring (refused map entry), samecond
+   * - R4
+     - Without a log-variance term a high-variance condition is favoured by ln(var_max/var_min), so the LLRs are not
+       max-log.
+     - medium
+     - The bank derives the log-variance term from the inverse variance when it loads the active copy.
+     - bench runs workload and samecond against the model
+   * - R5
+     - LMS and statistics picked samples by clock phase, so with a pair every third cycle clk_half took one held pair
+       twice and the statistics counted held samples again.
+     - medium
+     - Valid flags travel with records. LMS takes the newest record not taken before, and statistics memory j counts
+       only a record registered in phase j.
+     - bench run gaps (coefficients and statistics against the model)
+   * - R6
+     - Holding the divider at zero in reset either stops the divided clocks, so their domains are never reset, or
+       runs them at 1 GHz on paths timed for 2 and 4 ns. Separate synchronizers let the domains leave reset apart.
+     - high
+     - The counter is cleared in the first cycle of reset and counts on. One synchronizer on clk_sym resets the three
+       domains, which leave reset together at a phase-0 edge.
+     - bench run resets (minimum length, first pair after release); reset simulation of the divider phase
+   * - R7
+     - In shift the divider gates' test enable is high and the flow's timer passes no edge through them, so hold at
+       the joins of clk_sym and clk_qtr segments is never repaired (about 43 ps short at FF).
+     - medium
+     - Each domain is one contiguous segment of a chain, and the shift constraints put a generated clock of ratio one
+       on each divider gate's output.
+     - shift-mode constraints; scan shift simulation (open until the chains are stitched and routed)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The three newest bits of a state agree on every path merging into it, so the last bits before a gap or a sector
+       end keep the initial reliability and leave at full scale even when wrong.
+     - high
+     - At release each LLR is also limited by the metric difference between the best state and the best state whose
+       survivor holds the opposite bit.
+     - bench run gaps against the model; model self-check of the end term
+   * - S2
+     - A statistics read during accumulation waited in the register file, so the stop command that would end it was
+       refused for good, and a request reported busy executed later and again on retry.
+     - high
+     - The register file answers every request within four clk_qtr cycles, done or refused, and never executes a
+       refused request later.
+     - bench run ring (statistics read during accumulation, retry)
+   * - S3
+     - Two copies of the block on one ring answered the same node number.
+     - medium
+     - Static input ``ring_node_id``, tied off by the SoC for each copy and compared with the header.
+     - bench run ring (frames for another node pass unchanged)
+   * - S4
+     - A short ``rst_sym_n`` pulse cleared the acknowledge before the ring side saw it, so the held request ran again
+       after reset.
+     - high
+     - After reset the register file accepts no request until it has seen the request line low. The ring node answers
+       0x03 when the answer is not back in time.
+     - bench run resets (``rst_sym_n`` at each cycle of a handshake)
+   * - S5
+     - A ring reset cleared the held address and data while the register file was capturing them.
+     - high
+     - Held fields have no reset and load only for a new request, and the node makes no request until the old
+       acknowledge has fallen.
+     - bench run resets (``rst_ring_n`` at each cycle of a handshake)
+   * - S6
+     - After a ring reset in mid-frame the node counted frames from a data byte and stayed out of step.
+     - medium
+     - Frames are separated by a low cycle of ``ring_in_valid``, a node starts a frame only after one, and short frames
+       are discarded.
+     - bench runs ring (short frame) and resets (``rst_ring_n`` in mid-frame)
