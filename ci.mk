@@ -51,3 +51,13 @@ $(B)/sizes/conditions_%.txt: $(B)/digest/synth
 	@mkdir -p $(@D)/$*
 	SYNTH_PARAMETERS=NUM_CONDITIONS=$* $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(@D)/$*/pdnp.v $(@D)/$* $(THREADS) constraints/pdnp_func.sdc $(RTL) > $(@D)/$*/synth.log 2>&1
 	grep FLOW-040 $(@D)/$*/synth.log > $@
+
+# small layout picture for the README
+doc/layout.png: $(B)/10_final.png
+	convert $< -resize 480x $@
+
+# every stage, the hand-off views, the whole sign-off and the project's own checks
+.PHONY: signoff
+signoff: gds handoff final_picture
+	signoff run signoff/pdnp.toml -j $(THREADS) --out build/signoff/pdnp
+	$(MAKE) --no-print-directory checks
