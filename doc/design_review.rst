@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements by reviewers who had no part in it, with concrete cases worked through it
 step by step. Each row is a fault that was shown with a failing case, the fix that the specification carries, and the
-test or run that covers it. A case marked open has no covering test yet.
+test or run that covers it.
 
 Plan review
 -----------
@@ -23,7 +23,8 @@ Plan review
      - high
      - Two-tap target: target memory one and predictor order two give eight states, and every bit that a noise term
        or a condition needs belongs to the branch.
-     - bench runs workload, gaps and samecond against the model; placed timing of the ACS loop (runs/)
+     - bench runs workload, gaps, samecond, lowsnr and lowivar against the model; sign-off setup slack of the routed
+       block, +16.7 ps at SS (runs/full3.rst)
    * - R2
      - A detector that holds on invalid cycles keeps a pair waiting for later samples: a 10-cycle gap gives 32 cycles
        of latency, and the last pairs of a sector wait for the next sector.
@@ -36,7 +37,8 @@ Plan review
      - high
      - One set per condition for both samples, 32 bits a condition, three words of each memory a set, 240 words for
        80 sets. A map entry naming a missing condition is refused.
-     - synthesis at 4, 8 and 12 conditions (runs/); bench runs headswitch, ring (refused map entry), samecond
+     - synthesis at 4, 8 and 12 conditions (runs/sizes.rst); bench runs headswitch, ring (refused map entry),
+       samecond
    * - R4
      - Without a log-variance term a high-variance condition is favoured by ln(var_max/var_min), so the LLRs are not
        max-log.
@@ -56,14 +58,16 @@ Plan review
      - high
      - The counter is cleared in the first cycle of reset and counts on. One synchronizer on clk_sym resets the three
        domains, which leave reset together at a phase-0 edge.
-     - bench run resets (minimum length, first pair after release); reset simulation of the divider phase
+     - bench run resets (minimum length, first pair after release); reset simulation of the netlists, which shows
+       release at phase 0 and no divided edge off phase (``make check-reset``)
    * - R7
      - In shift the divider gates' test enable is high and the flow's timer passes no edge through them, so hold at
        the joins of clk_sym and clk_qtr segments is never repaired (about 43 ps short at FF).
      - medium
      - Each domain is one contiguous segment of a chain, and the shift constraints put a generated clock of ratio one
        on each divider gate's output.
-     - shift-mode constraints; scan shift simulation (open until the chains are stitched and routed)
+     - sign-off hold slack in shift mode at FF, +4.4 ps (runs/full3.rst); scan shift simulation of all 16 chains
+       (``make check-scan``)
 
 Second review
 -------------
@@ -83,7 +87,8 @@ Second review
      - high
      - At release each LLR is also limited by the metric difference between the best state and the best state whose
        survivor holds the opposite bit.
-     - bench run gaps against the model; model self-check of the end term
+     - bench runs gaps, lowsnr and lowivar against the model, where the end term decides on about 850 bits each;
+       model self-checks of the end term
    * - S2
      - A statistics read during accumulation waited in the register file, so the stop command that would end it was
        refused for good, and a request reported busy executed later and again on retry.

@@ -350,3 +350,111 @@ Every path among clk_sym, clk_half and clk_qtr is timed at its true edges, so a 
 clk_sym period when it leaves between clk_half edges. clk_wr and clk_ring are asynchronous. The only crossing into or
 out of clk_ring is the request and acknowledge handshake of the ring node, with two-flop synchronizers and held data.
 clk_wr has no crossing.
+
+Floorplan
+---------
+
+The outline follows from the synthesized netlist, with every flop counted as the scan flop that replaces it, and from
+the six memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells after scan (73,745 cells at 4 conditions)
+     - 9,750 um2
+   * - Two 256x64 memories (16.72 x 42.0 um) and four 64x64 memories (8.36 x 28.0 um)
+     - 2,341 um2
+   * - Core at 52% starting utilization
+     - 23,251 um2
+   * - Core at 1.3 to 1, on the site and row grid
+     - 173.88 x 133.65 um
+   * - Die, with 1.08 um on every side
+     - 176.04 x 135.81 um
+
+The memories stand along the south edge, because their pins are on one vertical edge and their contents are read only
+by the clk_qtr units. The coefficient memories sit in the west half with their pins facing each other across a 16 um
+channel that holds the loader, and the statistics memories stand in two columns of two in the east half, again facing
+a shared channel that holds the statistics pipelines. The middle third of the south edge stays free for ``wr_out``.
+Every memory keeps a 2 um halo. The front end and the ring node lie in the west column beside their pins, the
+branch-metric array lies in the centre and west of it, and the ACS and the soft-output unit lie east of it, so that the LLR registers
+meet their pins on the east edge. The registers at the sample, ring and LLR ports are fenced beside their pins with
+room for a port buffer and four hold buffers each. Stage one of the pass-through is fenced along the north edge and
+stage two just north of the memory row, so the 144-bit bus crosses the block once, between the two stages, with a
+full clk_wr period for the trip.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um (every row)
+     - cell rails
+   * - M5
+     - 0.12 um
+     - 2.16 um
+     - straps over the rails, crossing the memories' M4 supply pins
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - straps
+   * - M7
+     - 0.544 um
+     - 5.4 um
+     - straps
+   * - M8, M9
+     - 1.6 um
+     - 10.8 um
+     - mesh; the M9 straps are the block's supply pins
+
+The via stacks from M2 to M5 carry most of the drop, so M5 runs at four rows. A pitch of 5.4 um there gave about 6% of
+drop with the whole block drawing the current of its default activity, and 2.16 um brings that estimate below 3%.
+
+Clock tree and margins
+----------------------
+
+clk_sym enters at mid-height on the west edge and reaches the two divider clock gates first, so clk_sym, clk_half and
+clk_qtr share one trunk. The tree uses LVT buffers from BUFx4 to BUFx16f, with its wires estimated on M5 and a skew
+bound of 40 ps. Each memory clock pin hangs on a buffer of its own, fed from the net that feeds the nearest register
+leaf, so the memories arrive with the registers of clk_qtr and no leaf carries their load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - clk_sym
+     - clk_half
+     - clk_qtr
+     - clk_wr
+     - clk_ring
+   * - Period
+     - 1,000 ps
+     - 2,000 ps
+     - 4,000 ps
+     - 2,000 ps
+     - 10,000 ps
+   * - Setup uncertainty, 3% of the period
+     - 30 ps
+     - 60 ps
+     - 120 ps
+     - 60 ps
+     - 300 ps
+   * - Insertion delay budget
+     - 350 ps
+     - 420 ps
+     - 420 ps
+     - 350 ps
+     - none
+
+Hold uncertainty is 8 ps on every clock. Cells and wires are derated by 5% early and late, and the memories by 10%,
+because their views are typical only. The skew budget of 80 ps holds within each domain and between the launch and
+capture registers of every crossing among clk_sym, clk_half and clk_qtr, since a clk_sym to clk_half path has a single
+clk_sym period.
