@@ -150,4 +150,5 @@ clean:
 	rm -rf $(B)
 include ci.mk
 include tools/equiv.mk
+include tools/sizes.mk
 include signoff/checks/checks.mk
