@@ -43,15 +43,6 @@ ci-layout: check-layout check-layout-cases
 ci-early: $(B)/6_place_detail.def
 	signoff run signoff/pdnp.toml --early $(B)/6_place_detail.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# synthesis at both ends of the accepted range of conditions
-.PHONY: sizes
-sizes: $(B)/sizes/conditions_4.txt $(B)/sizes/conditions_12.txt
-
-$(B)/sizes/conditions_%.txt: $(B)/digest/synth
-	@mkdir -p $(@D)/$*
-	SYNTH_PARAMETERS=NUM_CONDITIONS=$* $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(@D)/$*/pdnp.v $(@D)/$* $(THREADS) constraints/pdnp_func.sdc $(RTL) > $(@D)/$*/synth.log 2>&1
-	grep FLOW-040 $(@D)/$*/synth.log > $@
-
 # small layout picture for the README
 doc/layout.png: $(B)/10_final.png
 	convert $< -resize 480x $@

@@ -2,10 +2,8 @@ Hold at the sample inputs after the clock tree
 ==============================================
 
 The first clock tree stage (``make cts``, commit 1bd0946, 8 conditions) met setup with 27 ps to spare, but hold repair
-stopped with the worst hold slack at -41.6 ps::
-
-    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
-    [WARNING RSZ-9913] No room was found in the rows for more hold cells.
+stopped with the worst hold slack at -41.6 ps. The repair reported that it found no room in the rows for more hold
+cells, and the worst path was::
 
     Startpoint: smp_data[10] (input port clocked by clk_sym)
     Endpoint: u_frontend/input_pair[10]$_DFF_P_
