@@ -1,4 +1,5 @@
 run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
+place1,place,21.3,0.0,,,,13094,c0ad5ae,first placement of the full RTL at 8 conditions; plan orientation restored by seeding the detector units
 cts1,cts,27.1,0.0,-41.6,,,10882,1bd0946,hold repair stopped in the full sample fence
 cts2,cts,27.8,0.0,10.0,,,10880,1bd0946,edge fences with room for port and hold buffers; clk_qtr spread 70.4 ps from memories on leaf nets
 cts3,cts,27.5,0.0,10.0,,,10843,1bd0946,a clock buffer for each memory; clk_qtr spread 34.4 ps
