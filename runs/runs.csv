@@ -10,3 +10,4 @@ full1,signoff,27.1,0.0,8.5,0,0,10859,bce349c,whole sign-off on flow1: FAIL on cr
 flow2,gds,8.7,0.0,4.1,0,0,10228,5627fd9,whole flow at 4 conditions; flow figures after extraction
 full2,signoff,16.7,0.0,4.4,0,0,10240,5627fd9,whole sign-off on flow2: FAIL on crossings and record only; 27 checks pass
 full3,signoff,16.7,0.0,4.4,0,0,10240,6e1f387,crossing list added; whole sign-off with --record: SIGNOFF PASS
+clean1,signoff,16.7,0.0,4.4,0,0,10240,1150631,make signoff from a clean checkout: SIGNOFF PASS with record compared; own checks pass
