@@ -32,6 +32,9 @@ if {[info exists env(SYNTH_PARAMETERS)]} {
     foreach parameter $env(SYNTH_PARAMETERS) { read_rtl -parameter $parameter }
 }
 read_rtl -top pdnp $sources
+
+# units kept apart only for a count of cells by unit
+if {[info exists env(SYNTH_UNITS)]} { set_keep_hierarchy $env(SYNTH_UNITS) }
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -effort medium -stages [file dirname $netlist]/stages

@@ -9,6 +9,8 @@ STREAM = klayout -zz -r
 # simulation: $(call simulate,FILE_LIST,TOP) and the same for netlists, timing checks off
 simulate = poppy sim --threads $(THREADS) -f $(1) --top $(2)
 simulate_netlist = poppy sim --threads $(THREADS) -nospecify -f $(1) --top $(2)
+# the same, writing the switching activity below scope $(4) to the SAIF file $(3)
+simulate_activity = poppy sim --threads $(THREADS) -nospecify -f $(1) --top $(2) --activity $(3) --activity-scope $(4)
 
 .PHONY: tools-present
 tools-present:
