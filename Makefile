@@ -9,7 +9,7 @@ DESIGN ?= design.json
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 export SYNTH_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["inc"] or []))')
 
-.PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place picture cts route_global route_detail final gds \
+.PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place picture cts route_global route_detail route_eco final gds \
 	handoff final_picture ir check-layout check-layout-cases clean FORCE
 .DELETE_ON_ERROR:
 
@@ -26,9 +26,10 @@ picture: $(B)/6_place_detail.png
 cts: $(B)/7_cts.odb
 route_global: $(B)/8_route_global.odb
 route_detail: $(B)/9_route_detail.odb
-final: $(B)/10_final.odb
-gds: $(B)/10_final.gds
-final_picture: $(B)/10_final.png
+route_eco: $(B)/10_route_eco.odb
+final: $(B)/11_final.odb
+gds: $(B)/11_final.gds
+final_picture: $(B)/11_final.png
 
 # A stage reruns only when the content of its inputs changes: each stage depends on a digest
 # that is rewritten only when it differs.
@@ -49,15 +50,16 @@ $(eval $(call digest,place,$(B)/5_scan_stitch.odb flow/place_detail.tcl flow/tim
 $(eval $(call digest,picture,$(B)/6_place_detail.def flow/picture.tcl))
 
 TIMED := flow/settings.tcl flow/scenes.tcl constraints/pdnp_func.sdc constraints/pdnp_shift.sdc
-REPORTS := flow/summary.tcl flow/clocks.tcl
+REPORTS := flow/summary.tcl flow/clocks.tcl flow/hold_classes.tcl
 $(eval $(call digest,cts,$(B)/6_place_detail.odb flow/cts.tcl $(TIMED) $(REPORTS)))
 $(eval $(call digest,route_global,$(B)/7_cts.odb flow/route_global.tcl $(TIMED) $(REPORTS)))
 $(eval $(call digest,route_detail,$(B)/8_route_global.odb flow/route_detail.tcl $(TIMED)))
-$(eval $(call digest,final,$(B)/9_route_detail.odb flow/final.tcl $(TIMED) $(REPORTS)))
-$(eval $(call digest,gds,$(B)/10_final.def flow/gds.py))
-$(eval $(call digest,final_picture,$(B)/10_final.def flow/picture.tcl))
-$(eval $(call digest,abstract,$(B)/10_final.odb $(B)/10_final.spef flow/abstract.tcl $(TIMED)))
-$(eval $(call digest,timing_model,$(B)/10_final.odb $(B)/10_final.spef flow/timing_model.tcl flow/settings.tcl constraints/pdnp_func.sdc))
+$(eval $(call digest,route_eco,$(B)/9_route_detail.odb flow/route_eco.tcl flow/extraction.tcl flow/hold_classes.tcl $(TIMED) $(REPORTS)))
+$(eval $(call digest,final,$(B)/10_route_eco.odb flow/final.tcl flow/extraction.tcl $(TIMED) $(REPORTS)))
+$(eval $(call digest,gds,$(B)/11_final.def flow/gds.py))
+$(eval $(call digest,final_picture,$(B)/11_final.def flow/picture.tcl))
+$(eval $(call digest,abstract,$(B)/11_final.odb $(B)/11_final.spef flow/abstract.tcl $(TIMED)))
+$(eval $(call digest,timing_model,$(B)/11_final.odb $(B)/11_final.spef flow/timing_model.tcl flow/settings.tcl constraints/pdnp_func.sdc))
 
 $(FLOW_NETLIST): $(B)/digest/synth
 	@mkdir -p $(@D) $(B)/reports $(B)/logs
@@ -97,7 +99,10 @@ $(B)/8_route_global.odb $(B)/8_route_global.def &: $(B)/digest/route_global
 $(B)/9_route_detail.odb $(B)/9_route_detail.def &: $(B)/digest/route_detail
 	$(call STAGE_TIME,route_detail) $(LAYOUT) flow/route_detail.tcl > $(B)/logs/route_detail.log 2>&1
 
-$(B)/10_final.odb $(B)/10_final.def $(B)/10_final.v $(B)/10_final.spef &: $(B)/digest/final
+$(B)/10_route_eco.odb $(B)/10_route_eco.def &: $(B)/digest/route_eco
+	$(call STAGE_TIME,route_eco) $(LAYOUT) flow/route_eco.tcl > $(B)/logs/route_eco.log 2>&1
+
+$(B)/11_final.odb $(B)/11_final.def $(B)/11_final.v $(B)/11_final.spef &: $(B)/digest/final
 	$(call STAGE_TIME,final) $(LAYOUT) flow/final.tcl > $(B)/logs/final.log 2>&1
 
 # the kit's cell layouts; the memories have none and stay black boxes
@@ -106,13 +111,13 @@ STREAM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PL
 	$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 STREAM_CELLS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(B)/10_final.gds: $(B)/digest/gds
-	$(call STAGE_TIME,gds) $(STREAM) flow/gds.py -rd platform=$(PLATFORM) -rd design=pdnp -rd source=$(B)/10_final.def \
+$(B)/11_final.gds: $(B)/digest/gds
+	$(call STAGE_TIME,gds) $(STREAM) flow/gds.py -rd platform=$(PLATFORM) -rd design=pdnp -rd source=$(B)/11_final.def \
 		-rd target=$@ -rd lefs="$(STREAM_LEFS)" -rd cells="$(STREAM_CELLS)" -rd allow_empty='fakeram_.*|fakeregfile_.*' \
 		> $(B)/logs/gds.log 2>&1
 
-$(B)/10_final.png: $(B)/digest/final_picture
-	FLOW_PICTURE=10_final $(PICTURE) flow/picture.tcl > $(B)/logs/final_picture.log 2>&1
+$(B)/11_final.png: $(B)/digest/final_picture
+	FLOW_PICTURE=11_final $(PICTURE) flow/picture.tcl > $(B)/logs/final_picture.log 2>&1
 
 # hand-off views
 H := $(B)/handoff
@@ -124,15 +129,15 @@ $(H)/pdnp.lef $(H)/pdnp_func.sdc $(H)/pdnp_shift.sdc &: $(B)/digest/abstract
 $(H)/pdnp_%.lib: $(B)/digest/timing_model
 	FLOW_CORNER=$* $(LAYOUT) flow/timing_model.tcl > $(B)/logs/timing_model_$*.log 2>&1
 
-$(H)/pdnp.gds: $(B)/10_final.gds
+$(H)/pdnp.gds: $(B)/11_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(H)/pdnp.v: $(B)/10_final.v
+$(H)/pdnp.v: $(B)/11_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(H)/pdnp.spef: $(B)/10_final.spef
+$(H)/pdnp.spef: $(B)/11_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -44,7 +44,7 @@ ci-early: $(B)/6_place_detail.def
 	signoff run signoff/pdnp.toml --early $(B)/6_place_detail.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # small layout picture for the README
-doc/layout.png: $(B)/10_final.png
+doc/layout.png: $(B)/11_final.png
 	convert $< -resize 480x $@
 
 # every stage, the hand-off views, the whole sign-off and the project's own checks

@@ -1,9 +1,9 @@
 set corners {SS FF}
 source flow/settings.tcl
-read_db $build/10_final.odb
+read_db $build/11_final.odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
-read_spef $build/10_final.spef
+read_spef $build/11_final.spef
 
 set handoff $build/handoff
 file mkdir $handoff

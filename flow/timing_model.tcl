@@ -3,8 +3,8 @@
 # hold at the next level.
 set corners $::env(FLOW_CORNER)
 source flow/settings.tcl
-read_db $build/10_final.odb
-read_spef $build/10_final.spef
+read_db $build/11_final.odb
+read_spef $build/11_final.spef
 
 # The port driver would be counted into every arc of the view, so the constraints are read without it.
 set source [open $constraints]
