@@ -21,7 +21,7 @@ CHECK_TARGETS = checks check-crossings check-clock-tree check-floorplan check-ir
 .PHONY: $(CHECK_TARGETS)
 $(CHECK_TARGETS): THREADS = $(CHECK_THREADS)
 
-checks: check-crossings check-clock-tree check-floorplan check-ir check-loop check-reset check-scan
+checks: check-crossings check-clock-tree check-floorplan check-ir check-loop check-reset check-scan check-abstract
 
 # runs a check into its log and shows its summary, figures and misses, which must include the figures named in $(3)
 define check_run
@@ -147,3 +147,5 @@ check-scripts-fail: check-simulator $(CHECKS)/models/models.f check-netlist
 	@{ cat $(CHECKS)/models/models.f; printf '%s\n' $(BENCH_MACROS) $(CHECKS)/bad/tied_scan_input.v signoff/checks/scan_tb.sv; } \
 	    > $(CHECKS)/bad/tied_scan_input.f
 	$(call check_fails,scan_tied_scan_input,$(call simulate_netlist,$(CHECKS)/bad/tied_scan_input.f,scan_tb) +chains=$(CHECKS)/bad/chains.txt,FAIL chain)
+
+include signoff/checks/abstract.mk

@@ -1,0 +1,1 @@
+s/^ output llr_valid;$/ input llr_valid;/
