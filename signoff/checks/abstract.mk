@@ -18,7 +18,7 @@ PIN_FIGURES = abstract_pins_off_layer abstract_pins_off_edge abstract_pins_off_t
               abstract_pins_outside_middle_third abstract_bus_bits_apart abstract_power_pin_faults abstract_obstruction_gaps
 PARENT_FIGURES = parent_nets parent_router_violations parent_nets_unrouted parent_wiring_faults
 
-abstract_ports = python3 signoff/checks/abstract.py ports --handoff $(1)
+abstract_ports = python3 signoff/checks/abstract.py ports --handoff $(1) --interface $(or $(2),doc/interface.rst)
 abstract_pins = python3 signoff/checks/abstract.py pins --handoff $(1) --tech-lef $(TECH_LEF) --tracks-def $(ABSTRACT_DEF)
 # the routed block timed in the layout tool at one corner, then compared with that corner's view
 abstract_arcs = mkdir -p $(3) && CHECK_CORNER=$(2) CHECK_DATABASE=$(ABSTRACT_DATABASE) CHECK_SPEF=$(ABSTRACT_SPEF) \
@@ -53,6 +53,8 @@ check-scripts-fail: check-abstract-fail
 check-abstract-fail:
 	@$(call bad_views,no_fast_view,pdnp_FF.lib)
 	$(call check_fails,abstract_no_fast_view,$(call abstract_ports,$(BAD_VIEWS)/no_fast_view),pdnp_FF.lib is missing)
+	@mkdir -p $(BAD_VIEWS) && sed -f $(BAD)/smp_valid_edge_unknown.sed doc/interface.rst > $(BAD_VIEWS)/interface.rst
+	$(call check_fails,abstract_smp_valid_edge_unknown,$(call abstract_ports,$(ABSTRACT_VIEWS),$(BAD_VIEWS)/interface.rst),FAIL .*unreadable port row .smp_valid | in)
 	@$(call bad_views,llr_valid_input,pdnp.v)
 	@sed -f $(BAD)/llr_valid_input.sed $(ABSTRACT_VIEWS)/pdnp.v > $(BAD_VIEWS)/llr_valid_input/pdnp.v
 	$(call check_fails,abstract_llr_valid_input,$(call abstract_ports,$(BAD_VIEWS)/llr_valid_input),FAIL pdnp.v gives llr_valid as input)

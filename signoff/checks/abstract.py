@@ -452,11 +452,10 @@ def lef_ports(pins):
     return ports
 
 
-def liberty_ports(pins, buses, path):
+def liberty_ports(pins, buses):
     ports = {}
     for name, node in pins.items():
-        base, index = split_bit(name)
-        if index is None:
+        if split_bit(name)[1] is None:
             ports[name] = {"direction": node["attrs"].get("direction"), "width": 1}
     for name, bus in buses.items():
         members = [pin for pin in pins if split_bit(pin)[0] == name]
@@ -472,7 +471,7 @@ def check_ports(args):
     spec = read_interface(args.interface)
     bits = expected_bits(spec)
     handoff = args.handoff
-    size, pins, _ = read_block_lef(os.path.join(handoff, "pdnp.lef"))
+    _, pins, _ = read_block_lef(os.path.join(handoff, "pdnp.lef"))
     views = {"pdnp.lef": lef_ports(pins)}
     misses = []
     for name, use in POWER_PINS.items():
@@ -482,7 +481,7 @@ def check_ports(args):
         path = os.path.join(handoff, "pdnp_%s.lib" % corner)
         library = read_liberty(path)
         lib_pins, buses, power = liberty_pins(library, path)
-        views[os.path.basename(path)] = liberty_ports(lib_pins, buses, path)
+        views[os.path.basename(path)] = liberty_ports(lib_pins, buses)
         for name, kind in (("VDD", "primary_power"), ("VSS", "primary_ground")):
             if power.get(name) != kind:
                 misses.append("%s has no pg_pin %s of %s" % (os.path.basename(path), name, kind))
@@ -659,7 +658,6 @@ def table_axes(node, templates):
 
 
 def liberty_arcs(library, path):
-    cell = liberty_cell(library, path)
     templates = {node["args"][0]: node["attrs"] for node in library["groups"] if node["kind"] == "lu_table_template"}
     if library["attrs"].get("time_unit") != "1ps":
         raise Failure("%s: time_unit is not 1ps" % path)

@@ -1,0 +1,1 @@
+/^   \* - smp_valid$/,/^   \* - /s/^     - west$/     - west side/
