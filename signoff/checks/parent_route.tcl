@@ -44,7 +44,7 @@ place_macro -macro_name u_actuator0 -location [list $margin $margin] -orientatio
 place_macro -macro_name u_actuator1 -location [list $second $margin] -orientation R0 -exact
 foreach name {u_actuator0 u_actuator1} { [$block findInst $name] setPlacementStatus FIRM }
 
-# node number ties, each a few sites west of the pin it drives
+# node number ties, each a few microns west of the pin it drives
 foreach inst [$block getInsts] {
     if {![regexp {^u_tie_(\w+)_(\d+)$} [$inst getName] -> owner bit]} continue
     set iterm [$block findITerm "u_$owner/ring_node_id\[$bit\]"]
