@@ -1,13 +1,16 @@
-# equivalence of the placed netlist with the RTL
+# equivalence of a layout netlist with the RTL, the placed one in CI and the final one at sign-off
 # The checker refuses paths through a link and inputs in its working folder, so it runs in the
 # real build folder with its inputs one folder below.
-EQUIV_DIR = $(realpath $(B))/equiv
+EQUIV_DIR ?= $(realpath $(B))/equiv
 EQUIV_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*) \
              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 EQUIV_STAGE ?= 6_place_detail
 
-.PHONY: equiv
+.PHONY: equiv equiv-final
+equiv-final:
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=11_final EQUIV_DIR=$(realpath $(B))/equiv_final
+
 equiv: $(B)/$(EQUIV_STAGE).odb $(FLOW_NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/out
 	gatesyn ref --top pdnp $(foreach lib,$(filter %SEQ_RVT_SS_nldm_220123.lib %fakeram_256x64.lib %fakeregfile_64x64.lib,$(EQUIV_LIBS)),--lib $(lib)) \
