@@ -1,7 +1,7 @@
 ABSTRACT_VIEWS ?= $(B)/handoff
-ABSTRACT_DATABASE ?= $(B)/10_final.odb
-ABSTRACT_SPEF ?= $(B)/10_final.spef
-ABSTRACT_DEF ?= $(B)/10_final.def
+ABSTRACT_DATABASE ?= $(B)/11_final.odb
+ABSTRACT_SPEF ?= $(B)/11_final.spef
+ABSTRACT_DEF ?= $(B)/11_final.def
 ABSTRACT_TOLERANCE ?= 2.0
 ABSTRACT := $(CHECKS)/abstract
 TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef

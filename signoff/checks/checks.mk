@@ -52,10 +52,19 @@ check-clock-tree-SS check-clock-tree-FF: check-clock-tree-%:
 	$(call check_run,clock_tree_$*,CHECK_CORNER=$* CHECK_DATABASE=$(CHECK_DATABASE) $(LAYOUT) signoff/checks/clock_tree.tcl,\
 	    $(foreach clock,$(CLOCKS),insertion_$(clock)_$(call lower,$*)_ps skew_$(clock)_$(call lower,$*)_ps))
 
-# static IR drop at FF, beside the sign-off's at SS
-check-ir:
-	$(call check_run,ir_drop_FF,CHECK_CORNER=FF CHECK_DATABASE=$(CHECK_DATABASE) $(LAYOUT) signoff/checks/ir_drop.tcl,\
-	    ir_drop_vdd_ff_pct ir_drop_vss_ff_pct)
+# static IR drop at FF, beside the sign-off's at SS, with the activity of the workload run on the layout netlist
+ACTIVITY = $(CHECKS)/activity/workload.saif
+$(ACTIVITY): $(CHECK_DATABASE) tb/pdnp_tb.sv $(BENCH_MACROS) | check-simulator $(CHECKS)/models/models.f
+	@$(MAKE) --no-print-directory check-netlist
+	@mkdir -p $(@D)
+	@{ cat $(CHECKS)/models/models.f; printf '%s\n' $(BENCH_MACROS) $(LAYOUT_NETLIST) tb/pdnp_tb.sv; } > $(@D)/files.f
+	@$(call simulate_activity,$(@D)/files.f,pdnp_tb,$@.new,pdnp_tb.dut) +test=workload > $(@D)/workload.log 2>&1; \
+	    tail -1 $(@D)/workload.log | grep -q '^BENCH PASS' || { tail -5 $(@D)/workload.log; exit 1; }
+	@mv $@.new $@
+
+check-ir: $(ACTIVITY)
+	$(call check_run,ir_drop_FF,CHECK_CORNER=FF CHECK_DATABASE=$(CHECK_DATABASE) CHECK_ACTIVITY=$(ACTIVITY) \
+	    $(LAYOUT) signoff/checks/ir_drop.tcl,ir_drop_vdd_ff_pct ir_drop_vss_ff_pct ir_drop_vdd_ff_vectorless_pct power_ff_mw)
 
 check-floorplan:
 	$(call check_run,floorplan,python3 signoff/checks/floorplan.py --start $(CHECK_START_DEF) --placed $(CHECK_PLACED_DEF) $(CHECK_LEF),\
@@ -118,15 +127,17 @@ check-scan: check-simulator $(CHECKS)/models/models.f check-netlist
 	    scan_bits_wrong)
 
 # every check seen to fail on a bad input from tests/cases/checks
-check-scripts-fail: check-simulator $(CHECKS)/models/models.f check-netlist
+check-scripts-fail: check-simulator $(CHECKS)/models/models.f check-netlist $(ACTIVITY)
 	$(call check_fails,no_database,CHECK_CORNER=FF CHECK_DATABASE=$(CHECKS)/bad/none.odb \
 	    $(LAYOUT) signoff/checks/crossings.tcl,no database)
 	$(call check_fails,crossings_late_active_copy,CHECK_CORNER=FF CHECK_DATABASE=$(CHECK_DATABASE) \
 	    CHECK_EDIT=$(BAD)/late_active_copy.tcl $(LAYOUT) signoff/checks/crossings.tcl,FAIL crossing skew at FF)
 	$(call check_fails,clock_tree_late_active_copy,CHECK_CORNER=FF CHECK_DATABASE=$(CHECK_DATABASE) \
 	    CHECK_EDIT=$(BAD)/late_active_copy.tcl $(LAYOUT) signoff/checks/clock_tree.tcl,FAIL skew of clk_sym at FF)
-	$(call check_fails,ir_drop_thin_rails,CHECK_CORNER=FF CHECK_DATABASE=$(CHECK_DATABASE) \
-	    CHECK_EDIT=$(BAD)/thin_rails.tcl $(LAYOUT) signoff/checks/ir_drop.tcl,FAIL static IR drop on VDD at FF)
+	$(call check_fails,ir_drop_hot_memories,CHECK_CORNER=FF CHECK_DATABASE=$(CHECK_DATABASE) CHECK_ACTIVITY=$(ACTIVITY) \
+	    CHECK_LIMITS=$(BAD)/hot_memories.toml $(LAYOUT) signoff/checks/ir_drop.tcl,FAIL static IR drop on VDD at FF)
+	$(call check_fails,ir_drop_no_activity,CHECK_CORNER=FF CHECK_DATABASE=$(CHECK_DATABASE) \
+	    CHECK_ACTIVITY=$(CHECKS)/bad/none.saif $(LAYOUT) signoff/checks/ir_drop.tcl,no activity file)
 	$(call check_fails,floorplan_crowded_slvt,python3 signoff/checks/floorplan.py \
 	    --start $(BAD)/crowded_slvt.def --placed $(BAD)/crowded_slvt.def $(CHECK_LEF),FAIL SLVT share)
 	@rm -rf $(CHECKS)/bad/rtl && mkdir -p $(CHECKS)/bad && cp -r rtl $(CHECKS)/bad/
