@@ -10,7 +10,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)
 export SYNTH_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["inc"] or []))')
 
 .PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place picture cts route_global route_detail route_eco final gds \
-	handoff final_picture ir check-layout check-layout-cases clean FORCE
+	handoff final_picture path_classes ir check-layout check-layout-cases clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -57,8 +57,9 @@ $(eval $(call digest,route_detail,$(B)/8_route_global.odb flow/route_detail.tcl 
 $(eval $(call digest,route_eco,$(B)/9_route_detail.odb flow/route_eco.tcl flow/extraction.tcl flow/hold_classes.tcl $(TIMED) $(REPORTS)))
 $(eval $(call digest,final,$(B)/10_route_eco.odb flow/final.tcl flow/extraction.tcl $(TIMED) $(REPORTS)))
 $(eval $(call digest,gds,$(B)/11_final.def flow/gds.py))
-$(eval $(call digest,final_picture,$(B)/11_final.def flow/picture.tcl))
+$(eval $(call digest,final_picture,$(B)/11_final.def flow/picture.py))
 $(eval $(call digest,abstract,$(B)/11_final.odb $(B)/11_final.spef flow/abstract.tcl $(TIMED)))
+$(eval $(call digest,path_classes,$(B)/11_final.odb $(B)/11_final.spef flow/path_classes.tcl flow/settings.tcl constraints/pdnp_func.sdc))
 $(eval $(call digest,timing_model,$(B)/11_final.odb $(B)/11_final.spef flow/timing_model.tcl flow/settings.tcl constraints/pdnp_func.sdc))
 
 $(FLOW_NETLIST): $(B)/digest/synth
@@ -116,8 +117,16 @@ $(B)/11_final.gds: $(B)/digest/gds
 		-rd target=$@ -rd lefs="$(STREAM_LEFS)" -rd cells="$(STREAM_CELLS)" -rd allow_empty='fakeram_.*|fakeregfile_.*' \
 		> $(B)/logs/gds.log 2>&1
 
+# the routed block with the registers of each unit coloured
+PICTURE_ARGS = -rd platform=$(PLATFORM) -rd design=pdnp -rd source=$(B)/11_final.def -rd lefs="$(STREAM_LEFS)"
+
 $(B)/11_final.png: $(B)/digest/final_picture
-	FLOW_PICTURE=11_final $(PICTURE) flow/picture.tcl > $(B)/logs/final_picture.log 2>&1
+	$(STREAM) flow/picture.py $(PICTURE_ARGS) -rd target=$@ -rd width=1200 > $(B)/logs/final_picture.log 2>&1
+
+# the worst setup path of each class at SS
+path_classes: $(B)/reports/final_setup_classes.txt
+$(B)/reports/final_setup_classes.txt: $(B)/digest/path_classes
+	$(LAYOUT) flow/path_classes.tcl > $(B)/logs/path_classes.log 2>&1
 
 # hand-off views
 H := $(B)/handoff

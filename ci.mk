@@ -44,11 +44,12 @@ ci-early: $(B)/6_place_detail.def
 	signoff run signoff/pdnp.toml --early $(B)/6_place_detail.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # small layout picture for the README
-doc/layout.png: $(B)/11_final.png
-	convert $< -resize 480x $@
+doc/layout.png: $(B)/digest/final_picture
+	$(STREAM) flow/picture.py $(PICTURE_ARGS) -rd target=$@ -rd width=480 > $(B)/logs/doc_picture.log 2>&1
 
 # every stage, the hand-off views, the whole sign-off and the project's own checks
 .PHONY: signoff
-signoff: gds handoff final_picture
+signoff: gds handoff final_picture path_classes
 	signoff run signoff/pdnp.toml -j $(THREADS) --out build/signoff/pdnp
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory equiv-final
