@@ -67,6 +67,10 @@ module reset_tb;
   wire clk_half = dut.\u_clkgen/u_icg_half/u_gate .GCLK;
   wire clk_qtr = dut.\u_clkgen/u_icg_qtr/u_gate .GCLK;
 
+  // the divider count, from the complement outputs of its flops
+  wire [1:0] count = ~{dut.\u_clkgen/count_q[1]$_DFF_P_ .QN, dut.\u_clkgen/count_q[0]$_DFF_P_ .QN};
+  wire read_reset = ~dut.\u_clkgen/rst_sym$_DFF_P_ .QN;
+
   int faults = 0;
   int unknown = 0;
 
@@ -96,6 +100,13 @@ module reset_tb;
   bit rst_sym_n_before = 1'b1;
   bit check_llr = 0;
   realtime sym_rise;
+  int release_e0 [$];
+
+  // what each clk_sym edge left, for the release table
+  logic [1:0] counts [$];
+  logic half_rises [$];
+  logic quarter_rises [$];
+  logic read_resets [$];
 
   always @(posedge clk_sym) begin
     int edge_index;
@@ -125,6 +136,7 @@ module reset_tb;
     if (reset_x.size() > 0 && release_edge < 0 && llr_valid === 1'b1) begin
       release_edge = edge_index - 23;
       phase = (release_edge - origin) % 4;
+      release_e0.push_back(release_edge);
       $display("CHECK reset %0d: P %0d, X %0d, E0 %0d of phase %0d", reset_x.size(), reset_p[$], reset_x[$], release_edge, phase);
       if (phase > worst_phase)
         worst_phase = phase;
@@ -135,6 +147,10 @@ module reset_tb;
     #0.1;
     half = clk_half === 1'b1;
     qtr = clk_qtr === 1'b1;
+    counts.push_back(count);
+    half_rises.push_back(clk_half);
+    quarter_rises.push_back(clk_qtr);
+    read_resets.push_back(read_reset);
     if (origin >= 0) begin
       if ($isunknown({clk_half, clk_qtr}))
         fault($sformatf("divided clock unknown at clk_sym edge %0d", edge_index));
@@ -226,6 +242,26 @@ module reset_tb;
     repeat (RING_LOW) @(negedge clk_ring);
     rst_ring_n = 1'b1;
     repeat (10) @(negedge clk_ring);
+
+    // release table: each clk_sym edge from X to E0 + 8, numbered so that E0 is edge 1
+    for (int reset = 0; reset < release_e0.size(); reset++) begin
+      string half_edges;
+      string quarter_edges;
+      half_edges = "";
+      quarter_edges = "";
+      for (int index = reset_x[reset]; index <= release_e0[reset] + 8 && index < counts.size(); index++) begin
+        int number;
+        number = index - release_e0[reset] + 1;
+        $display("TABLE edge %0d %0d %0d %0d %b %b %b", reset + 1, index, number, counts[index],
+                 half_rises[index], quarter_rises[index], read_resets[index]);
+        if (half_rises[index] === 1'b1)
+          half_edges = {half_edges, half_edges == "" ? "" : ",", $sformatf("%0d", number)};
+        if (quarter_rises[index] === 1'b1)
+          quarter_edges = {quarter_edges, quarter_edges == "" ? "" : ",", $sformatf("%0d", number)};
+      end
+      $display("TABLE release %0d %0d %0d %0d %s %s", reset + 1, reset_p[reset], reset_x[reset], release_e0[reset],
+               half_edges == "" ? "-" : half_edges, quarter_edges == "" ? "-" : quarter_edges);
+    end
 
     $display("FIGURE release_phase %0d", worst_phase);
     $display("FIGURE divided_edges_off_phase %0d", misplaced);
