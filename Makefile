@@ -152,3 +152,4 @@ include ci.mk
 include tools/equiv.mk
 include tools/sizes.mk
 include signoff/checks/checks.mk
+include flow/handoff.mk
