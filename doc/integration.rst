@@ -41,3 +41,45 @@ Scan
 
 In shift mode the SoC holds every functional input steady, drives ``scan_en`` high and runs all three clock ports at
 100 MHz or less. The 16 chains and their lengths are listed with the scan-inserted netlist.
+
+Hand-off folder
+---------------
+
+``make handoff`` writes the views and their reports into ``build/flow/handoff`` from the final database of the flow.
+Each report is made in its own session with one corner loaded, and a generator that finds a section empty or a value
+it cannot read stops the target. The constraint files are written out in full by the layout tool, and the target fails
+if either of them sources a file or names an absolute path. In the report names, MODE is ``func`` or ``shift`` and
+CORNER is ``SS`` or ``FF``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``pdnp.gds``, ``pdnp.lef``
+     - layout and abstract
+   * - ``pdnp_SS.lib``, ``pdnp_FF.lib``
+     - timing models at the slow and the fast corner
+   * - ``pdnp.v``, ``pdnp.spef``
+     - scan-inserted netlist and its parasitics
+   * - ``pdnp_func.sdc``, ``pdnp_shift.sdc``
+     - constraints of the functional and the shift mode, standalone
+   * - ``reports/timing_MODE_CORNER.txt``
+     - setup and hold WNS and TNS in all, by path group and by launch and capture clock
+   * - ``reports/interfaces_MODE_CORNER.txt``
+     - the five worst setup and hold paths of the samples, LLRs, pass-through, ring, scan and resets, with the input
+       or output delay, the reference pin and the slack, and the full report of the worst path of each
+   * - ``reports/clocks_MODE_CORNER.txt``
+     - insertion delay and skew of each clock, the memory clock pins, the arrivals at the port registers and the
+       reference pins of the port budgets
+   * - ``reports/crossings_SS.txt``, ``reports/crossings_FF.txt``
+     - clock arrivals of every launch and capture pair on the crossings among clk_sym, clk_half and clk_qtr, by
+       crossing and direction, with the worst five pairs of each and the 80 ps limit
+   * - ``reports/reset_release.txt``
+     - clk_sym edges, divider count and divided clock edges after each release of rst_sym_n, from the four-state
+       simulation of ``pdnp.v``
+   * - ``reports/scan_chains.txt``
+     - the 16 chains with their ports, length, inversions, shift clock and flops by functional clock
+   * - ``MANIFEST.txt``
+     - size, sha256 and maker of every file, with the commit and the digests of the final database and the files
+       written with it
