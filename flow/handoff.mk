@@ -89,6 +89,9 @@ handoff-cases: $(H)/MANIFEST.txt
 	$(call check_fails,handoff_unknown_count,python3 flow/handoff_tables.py reset $(HANDOFF_BAD)/unknown_count.log pdnp.v,unknown value)
 	$(call check_fails,handoff_missing_crossing,python3 flow/handoff_tables.py crossings-rst \
 	    $(HANDOFF_BAD)/missing_crossing.txt $(HANDOFF_BAD)/missing_crossing.txt,has no group clk_qtr -> clk_half)
+	$(call check_fails,handoff_no_quarter_clock,CHECK_CORNER=SS CHECK_DATABASE=$(FINAL).odb \
+	    CHECK_EDIT=$(HANDOFF_BAD)/no_quarter_clock.tcl CHECK_REPORT=$(HANDOFF_RUNS)/bad/crossings.txt \
+	    $(LAYOUT) signoff/checks/crossings.tcl,no launch and capture pair on clk_sym -> clk_qtr)
 	@sed -f $(HANDOFF_BAD)/no_sample_budget.sed constraints/pdnp_func.sdc > $(HANDOFF_RUNS)/bad/no_sample_budget.sdc
 	$(call check_fails,handoff_no_sample_budget,HANDOFF_SCENE=func_SS HANDOFF_DATABASE=$(FINAL).odb \
 	    HANDOFF_SDC=$(HANDOFF_RUNS)/bad/no_sample_budget.sdc HANDOFF_REPORTS=$(HANDOFF_RUNS)/bad \

@@ -62,13 +62,13 @@ def reset_table(log, netlist):
     ]
     for reset, p, x, e0, half, quarter in releases:
         lines.append("%5d %5d %5d %5d  %-26s %s" % (reset, p, x, e0, edges(half), edges(quarter)))
-    lines += ["", "Each clk_sym edge from X to nine edges after E0; count is the divider count after the edge,",
-              "and read reset the level of the read path's reset after it.", "",
-              "%5s %13s %5s %6s %9s %8s %11s" % ("reset", "clk_sym edge", "edge", "count", "clk_half", "clk_qtr",
-                                                 "read reset")]
-    for reset, index, number, count, half, quarter, read_reset in edge_rows:
-        lines.append("%5d %13d %5d %6d %9s %8s %11d" % (reset, index, number, count, "rises" if half else "-",
-                                                         "rises" if quarter else "-", read_reset))
+    lines += ["", "Each clk_sym edge from X to nine edges after E0. count is the divider count after the edge, and",
+              "rst_sym the level of the clk_sym domain reset after it.", "",
+              "%5s %13s %5s %6s %9s %8s %8s" % ("reset", "clk_sym edge", "edge", "count", "clk_half", "clk_qtr",
+                                                "rst_sym")]
+    for reset, index, number, count, half, quarter, sym_reset in edge_rows:
+        lines.append("%5d %13d %5d %6d %9s %8s %8d" % (reset, index, number, count, "rises" if half else "-",
+                                                        "rises" if quarter else "-", sym_reset))
     return lines
 
 

@@ -53,12 +53,14 @@ if {[info exists ::env(CHECK_REPORT)] && $::env(CHECK_REPORT) ne ""} {
         [format "The limit is %.0f ps on the size of every difference." $limit] "" \
         [format "%-22s %7s %10s %10s %10s %8s" crossing pairs earliest latest worst status]]
     set listed {}
+    set empty {}
     foreach from $family {
         foreach to $family {
             if {$from eq $to} continue
             set key "$from -> $to"
             if {![info exists crossing($from,$to)]} {
                 lappend lines [format "%-22s %7d %10s %10s %10s %8s" $key 0 - - - none]
+                lappend empty $key
                 continue
             }
             set differences [lmap entry $crossing($from,$to) { lindex $entry 0 }]
@@ -86,6 +88,7 @@ if {[info exists ::env(CHECK_REPORT)] && $::env(CHECK_REPORT) ne ""} {
     set file [open $::env(CHECK_REPORT) w]
     puts $file [join $lines \n]
     close $file
+    if {[llength $empty]} { error "no launch and capture pair on [join $empty {, }]" }
 }
 
 if {$worst_skew > $limit} {

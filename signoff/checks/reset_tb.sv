@@ -67,9 +67,9 @@ module reset_tb;
   wire clk_half = dut.\u_clkgen/u_icg_half/u_gate .GCLK;
   wire clk_qtr = dut.\u_clkgen/u_icg_qtr/u_gate .GCLK;
 
-  // the divider count, from the complement outputs of its flops
+  // the divider count and the clk_sym domain reset, from the complement outputs of their flops
   wire [1:0] count = ~{dut.\u_clkgen/count_q[1]$_DFF_P_ .QN, dut.\u_clkgen/count_q[0]$_DFF_P_ .QN};
-  wire read_reset = ~dut.\u_clkgen/rst_sym$_DFF_P_ .QN;
+  wire sym_reset = ~dut.\u_clkgen/rst_sym$_DFF_P_ .QN;
 
   int faults = 0;
   int unknown = 0;
@@ -106,7 +106,7 @@ module reset_tb;
   logic [1:0] counts [$];
   logic half_rises [$];
   logic quarter_rises [$];
-  logic read_resets [$];
+  logic sym_resets [$];
 
   always @(posedge clk_sym) begin
     int edge_index;
@@ -150,7 +150,7 @@ module reset_tb;
     counts.push_back(count);
     half_rises.push_back(clk_half);
     quarter_rises.push_back(clk_qtr);
-    read_resets.push_back(read_reset);
+    sym_resets.push_back(sym_reset);
     if (origin >= 0) begin
       if ($isunknown({clk_half, clk_qtr}))
         fault($sformatf("divided clock unknown at clk_sym edge %0d", edge_index));
@@ -253,7 +253,7 @@ module reset_tb;
         int number;
         number = index - release_e0[reset] + 1;
         $display("TABLE edge %0d %0d %0d %0d %b %b %b", reset + 1, index, number, counts[index],
-                 half_rises[index], quarter_rises[index], read_resets[index]);
+                 half_rises[index], quarter_rises[index], sym_resets[index]);
         if (half_rises[index] === 1'b1)
           half_edges = {half_edges, half_edges == "" ? "" : ",", $sformatf("%0d", number)};
         if (quarter_rises[index] === 1'b1)
