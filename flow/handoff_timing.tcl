@@ -1,5 +1,6 @@
 # one mode and one corner a session
 lassign [split $::env(HANDOFF_SCENE) _] mode corner
+if {$mode ni {func shift}} { error "no mode $mode" }
 set corners $corner
 source flow/settings.tcl
 set scene "$mode at $corner"
@@ -47,7 +48,9 @@ proc figures {args} {
     set total 0.0
     set failing 0
     foreach end [find_timing_paths {*}$args -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
-        set total [expr {$total + min(0.0, [get_property $end slack])}]
+        set slack [get_property $end slack]
+        if {$slack >= 0} continue
+        set total [expr {$total + $slack}]
         incr failing
     }
     list [ps [get_property $worst slack]] [ps $total] $failing
@@ -101,7 +104,6 @@ if {!$joined} { error "no path between any two clocks" }
 write_report timing_$mode\_$corner.txt $lines
 
 # interfaces
-# scan_in is held low in functional mode, and the resets have no hold check.
 set interfaces {
     samples      input  {smp_valid smp_data[*]}
     LLRs         output {llr_valid llr_data[*] llr_hard[*]}
@@ -113,6 +115,7 @@ set interfaces {
     scan         output {scan_out[*]}
     resets       input  {rst_sym_n rst_wr_n rst_ring_n}
 }
+# scan_in is held low in functional mode, and the resets have no hold check.
 set untimed {func,scan,input,setup func,scan,input,hold *,resets,input,hold}
 set unlisted {clk_sym clk_wr clk_ring scan_en VDD VSS}
 
