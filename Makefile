@@ -166,3 +166,4 @@ include ci.mk
 include tools/equiv.mk
 include tools/sizes.mk
 include signoff/checks/checks.mk
+include flow/handoff.mk
