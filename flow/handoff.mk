@@ -1,5 +1,5 @@
 # hand-off reports and manifest
-FINAL := $(B)/10_final
+FINAL := $(B)/11_final
 HR := $(H)/reports
 HANDOFF_RUNS := $(B)/handoff_runs
 HANDOFF_SCENES := func_SS func_FF shift_SS shift_FF
