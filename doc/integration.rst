@@ -1,46 +1,226 @@
 Integration notes
 =================
 
-``pdnp`` is delivered as a hard macro with its GDS, LEF, a Liberty view for each corner, the scan-inserted netlist, the
-SPEF and the constraints of both modes. This page lists what the SoC must provide and what it may assume.
+``pdnp`` is delivered as a hard macro of 176.04 by 135.81 um with its GDS, LEF, a Liberty view for each corner, the
+scan-inserted netlist, its SPEF and standalone constraints of both modes (Hand-off folder below). The figures on this
+page come from the final database of the clean-checkout run clean2 (runs/clean2.rst) and the reports that ``make
+handoff`` wrote from it. Paths through the memories rest on their typical-only timing views, so their figures are
+estimates.
 
-Placement and supply
---------------------
+Pins
+----
 
-The block is a rectangle of 1.3 to 1 with its signal pins on M4 to M7 at the edges listed in the interface
-specification: samples, ring, clk_sym, clk_ring, the resets of the read path and of the ring, and scan on the west
-edge, LLRs on the east edge, ``wr_in``, ``clk_wr`` and ``rst_wr_n`` in the middle third of the north edge and
-``wr_out`` in the middle third of the south edge. Signals use M1 to M7 only, so the SoC may route over the block on
-M8 and M9 only where its own supply straps do not clash with the block's. The block's power pins are its M9 straps
-(VDD and VSS). The static drop inside the block is within the 3% of the specification at the power of the workload,
-fed at those straps, and the SoC's own grid drop adds to it.
+Every signal pin is a 0.024 um wide pin on a routing track at the die edge. The SoC routes to them on the same layer
+from outside the block. The write bus keeps to the middle third of the width, ``wr_in`` in the middle third of the
+north edge and ``wr_out`` in the middle third of the south edge, and ``wr_in[i]`` and ``wr_out[i]`` share their x
+position, so the bus runs straight through the block from north to south. ``clk_wr`` and ``rst_wr_n`` lie on the north
+edge just west of the bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position (um along the edge)
+   * - west
+     - M4
+     - ``clk_ring``, ``ring_in_data``, ``ring_in_valid``, ``ring_node_id``, ``ring_out_data``, ``ring_out_valid``,
+       ``rst_ring_n``
+     - 46.2 to 48.4
+   * - west
+     - M4
+     - ``clk_sym``, ``rst_sym_n``
+     - 67.9, 70.7
+   * - west
+     - M4
+     - ``smp_data``, ``smp_valid``
+     - 78.8 to 80.0
+   * - west
+     - M4
+     - ``scan_en``, ``scan_out``, ``scan_in``
+     - 111.4 to 133.1
+   * - east
+     - M4
+     - ``llr_data``, ``llr_hard``, ``llr_valid``
+     - 77.7 to 81.4
+   * - north
+     - M5
+     - ``rst_wr_n``, ``clk_wr``
+     - 55.6, 56.7
+   * - north
+     - M7
+     - ``wr_in[0]`` to ``wr_in[143]``
+     - 58.9 to 117.1
+   * - south
+     - M7
+     - ``wr_out[0]`` to ``wr_out[143]``
+     - 58.9 to 117.1
+   * - top
+     - M9
+     - ``VDD`` and ``VSS``, 16 straps each, 1.6 um wide at a pitch of 10.8 um, north to south
+     - 7.5 to 171.1
+
+Keep-outs and routing over the block
+------------------------------------
+
+The LEF obstructs M1 to M9 over the whole block outside the pins, and the SoC routes no signal over it. M8 carries
+the block's own mesh and M9 its supply pins, so the SoC's grid joins the block on M9 only, over the full length of
+the straps, and puts nothing else on M8 or M9 above the block. Two copies placed side by side, with the ring chained
+from one to the other and every other pin brought to the parent's edge, route with no violation (the project's
+hand-off check, ``make check-abstract``).
+
+Supply and IR drop
+------------------
+
+The block's static drop at the workload's activity is 0.48% at SS (the sign-off, 29.5 mW) and 0.25% at FF (the
+project's check, 36 mW), fed at the M9 straps. The specification allows 3% per rail in all, and the drops of the levels
+add, so the SoC's grid may drop about 2.5% up to the M9 straps. Without activity, at every net's default activity,
+the block drops 2.84% at FF, which is the figure to use if the SoC budgets for a worst case rather than the workload.
 
 Clocks
 ------
 
-clk_sym and clk_wr must reach the block with a slew within the Liberty limits, and the block's own insertion delay is
-in its timing views. clk_half and clk_qtr are made inside the block and never leave it. clk_wr and clk_ring are
-asynchronous to clk_sym, and the block has no path between clk_wr and any other clock.
+clk_sym, clk_wr and clk_ring enter the block as ports. clk_half and clk_qtr are made inside it by the divider's clock
+gates and never leave it. clk_wr and clk_ring are asynchronous to clk_sym and to each other. Insertion delay is the
+latest clock arrival at a register or memory, counted from the port, without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion SS
+     - Insertion FF
+     - Skew SS
+     - Mean arrival at the port registers SS
+   * - clk_sym
+     - 228.3 ps
+     - 139.3 ps
+     - 9.5 ps
+     - 225.3 ps (samples), 221.3 ps (LLRs)
+   * - clk_half
+     - 223.3 ps
+     - 134.6 ps
+     - 4.5 ps
+     - none
+   * - clk_qtr
+     - 247.2 ps
+     - 147.4 ps
+     - 33.0 ps
+     - none
+   * - clk_wr
+     - 135.7 ps
+     - 84.5 ps
+     - 3.1 ps
+     - 133.8 ps (``wr_in``), 134.9 ps (``wr_out``)
+   * - clk_ring
+     - 133.8 ps
+     - 82.4 ps
+     - 5.1 ps
+     - 133.1 ps (ring inputs), 133.5 ps (ring outputs)
+
+The SoC balances its own registers at the block's ports to these arrivals. The constraints count each port budget from
+the mean clock arrival at the block's port registers, so a budget is the time the SoC has outside the block.
+
+Boundary timing
+---------------
+
+The port budgets of the specification are the input and output delays of the constraints. The block's own share of
+each path ends at its port register, and the slack below is what the block leaves over after the SoC has used its
+whole budget (functional mode; hold with a minimum delay of 0 outside).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - SoC budget
+     - Setup slack SS
+     - Setup slack FF
+     - Hold slack FF
+   * - samples in (clk_sym)
+     - 450 ps
+     - 301 ps
+     - 409 ps
+     - 26 ps
+   * - LLRs out (clk_sym)
+     - 500 ps
+     - 292 ps
+     - 378 ps
+     - 40 ps
+   * - ``wr_in`` (clk_wr)
+     - 900 ps
+     - 863 ps
+     - 951 ps
+     - 15 ps
+   * - ``wr_out`` (clk_wr)
+     - 1,000 ps
+     - 695 ps
+     - 830 ps
+     - 64 ps
+   * - ring in (clk_ring)
+     - 5 ns
+     - 4,406 ps
+     - 4,560 ps
+     - 17 ps
+   * - ring out (clk_ring)
+     - 5 ns
+     - 4,504 ps
+     - 4,605 ps
+     - 46 ps
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released by the SoC at any time, and must stay low for its minimum length
-(interface specification, Resets). The three resets are independent. The SoC should hold ``smp_valid`` low while
-``rst_sym_n`` is low, because no pair sampled then reaches the LLR port.
+Each reset is asynchronous at the pin and enters its own two-flop synchronizer, so the SoC may assert and release it
+at any time. The three resets are independent and may come in any order. Each must stay low for its minimum length:
 
-Ring
-----
+.. list-table::
+   :header-rows: 1
 
-Each copy of the block needs its own ``ring_node_id``, tied to a constant at the SoC level. On a dual-actuator drive the
-two copies sit one after the other on the ring, and each adds 12 clk_ring cycles to the ring's latency. A ring master
-retries a request that came back with status 0x02.
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``rst_sym_n``
+     - 40 clk_sym cycles
+     - detector, bank, LMS, statistics unit, loader, register file and divider phase
+   * - ``rst_wr_n``
+     - 4 clk_wr cycles
+     - the two pass-through stages
+   * - ``rst_ring_n``
+     - 4 clk_ring cycles
+     - the ring node and its forwarding line
+
+After ``rst_sym_n`` is released the block accepts the first pair 2 to 5 clk_sym cycles later, at the first edge of
+divider phase 0 (interface specification, Resets). The SoC should hold ``smp_valid`` low while ``rst_sym_n`` is low,
+because no pair sampled then reaches the LLR port. ``reports/reset_release.txt`` shows the divider phase at each
+release in the simulation of the delivered netlist.
+
+Ring chain of two copies
+------------------------
+
+Each copy needs its own ``ring_node_id``, tied to a constant at the SoC level, for example 1 and 2. On a dual-actuator
+drive ``ring_out_*`` of the first copy drives ``ring_in_*`` of the second, and each copy adds 12 clk_ring cycles to
+the ring's latency, so a frame passes both in 24 cycles. A frame for the second copy passes the first unchanged. A
+ring master retries a request that came back with status 0x02 and treats 0x03 as a request that the read path could
+not answer while in reset.
+
+Write pass-through
+------------------
+
+``wr_in`` is captured on clk_wr at the north edge and leaves on ``wr_out`` at the south edge exactly two clk_wr cycles
+later. Stage one sits along the north edge and stage two just north of the memory row, so the bus crosses the block
+once between them with a full clk_wr period for the trip. ``wr_out`` is 0 from the second clk_wr edge after
+``rst_wr_n`` falls until two cycles after its release.
 
 Scan
 ----
 
-In shift mode the SoC holds every functional input steady, drives ``scan_en`` high and runs all three clock ports at
-100 MHz or less. The 16 chains and their lengths are listed with the scan-inserted netlist.
+The block has 16 chains of scan flops that shift on the rising edge with ``scan_en`` high. Chains 0 to 13 (411 to 413
+flops each) shift on clk_sym, chain 14 (290 flops) on clk_wr and chain 15 (298 flops) on clk_ring, 6,362 flops in
+all. A scan flop passes its bit on inverted, so a chain with an odd count of inversions gives its bits inverted at
+``scan_out``, and ``reports/scan_chains.txt`` gives each chain's inversions, length and ports. In shift mode the SoC holds every functional input steady and runs all three clock ports at 100 MHz or less;
+``pdnp_shift.sdc`` gives the scan ports 2 ns in and out. In functional mode the tester holds ``scan_en`` and every
+``scan_in`` low.
 
 Hand-off folder
 ---------------

@@ -72,6 +72,12 @@ $(H)/MANIFEST.txt: $(addprefix $(H)/,$(HANDOFF_VIEWS) $(HANDOFF_REPORTS)) flow/h
 EXCERPTS := $(B)/excerpts
 handoff-excerpts: $(EXCERPTS)/reset_release.rst $(EXCERPTS)/crossings.rst
 
+# the same tables for the acceptance page, committed after a run that changes them
+.PHONY: doc-excerpts
+doc-excerpts: handoff-excerpts
+	@mkdir -p doc/excerpts
+	cp $(EXCERPTS)/reset_release.rst $(EXCERPTS)/crossings.rst doc/excerpts/
+
 $(EXCERPTS)/reset_release.rst: $(HR)/reset_release.txt flow/handoff_tables.py
 	@mkdir -p $(@D)
 	python3 flow/handoff_tables.py reset-rst $< > $@

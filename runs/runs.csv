@@ -11,3 +11,4 @@ flow2,gds,8.7,0.0,4.1,0,0,10228,5627fd9,whole flow at 4 conditions; flow figures
 full2,signoff,16.7,0.0,4.4,0,0,10240,5627fd9,whole sign-off on flow2: FAIL on crossings and record only; 27 checks pass
 full3,signoff,16.7,0.0,4.4,0,0,10240,6e1f387,crossing list added; whole sign-off with --record: SIGNOFF PASS
 clean1,signoff,16.7,0.0,4.4,0,0,10240,1150631,make signoff from a clean checkout: SIGNOFF PASS with record compared; own checks pass
+eco1,signoff timing,16.8,0.0,11.5,0,0,10281,f18f637,post-route hold repair to a 12 ps margin; slack electrical and clocks checks pass on the new layout
