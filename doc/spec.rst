@@ -11,7 +11,7 @@ in the interface specification (``interface.rst``). This document fixes the arit
 the reference model in ``model/`` and the RTL agree bit for bit.
 
 The block is one flat level, ``pdnp``, built with the parameter ``NUM_CONDITIONS`` (4 to 12 accepted). The default
-of 4 brings the block nearest its planned size of 50,000 cells, although it still comes to about 74,000 (runs/sizes.rst).
+of 4 is the accepted value nearest the original size estimate. The size is derived in the section Size below.
 
 Detection
 ---------
@@ -350,6 +350,72 @@ Every path among clk_sym, clk_half and clk_qtr is timed at its true edges, so a 
 clk_sym period when it leaves between clk_half edges. clk_wr and clk_ring are asynchronous. The only crossing into or
 out of clk_ring is the request and acknowledge handshake of the ring node, with two-flop synchronizers and held data.
 clk_wr has no crossing.
+
+Size
+----
+
+The original estimate of about 50,000 cells (51,800 by unit, at 8 conditions) was made before any RTL existed. The
+first synthesis of the complete RTL corrected it. The table gives each unit's cells from a synthesis at 4 conditions
+with every unit kept apart (``make sizes-units``), beside the original estimate. Kept apart, the units come to 74,751
+cells, against 73,745 for the flat netlist that the flow uses, because logic is not shared across unit boundaries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Original estimate (8 conditions)
+     - Synthesized (4 conditions)
+   * - Soft-output unit (``pdnp_sova``)
+     - 15,000
+     - 28,871
+   * - Branch-metric array (``pdnp_bm_array``)
+     - 21,000
+     - 26,151
+   * - Add-compare-select (``pdnp_acs``)
+     - 4,000
+     - 7,706
+   * - LMS engine (``pdnp_lms``)
+     - 3,000
+     - 3,808
+   * - Statistics unit with its four memories (``pdnp_stats``)
+     - 2,500
+     - 2,598
+   * - Coefficient bank (``pdnp_coef_bank``)
+     - 2,000
+     - 1,813
+   * - Register file (``pdnp_regs``)
+     - 1,200
+     - 1,169
+   * - Ring node (``pdnp_ring``)
+     - 600
+     - 937
+   * - Front end (``pdnp_frontend``)
+     - 1,500
+     - 757
+   * - Write pass-through (``pdnp_wr_pipe``)
+     - 400
+     - 725
+   * - Coefficient loader with its two memories (``pdnp_coef_loader``)
+     - 500
+     - 161
+   * - Clock generation and top level
+     - 100
+     - 55
+   * - Total
+     - 51,800
+     - 74,751
+
+Three units account for the difference. In every cycle the soft-output unit updates 22 window positions of 8
+survivors, each with three saturating sums of a metric difference and a reliability and a four-way minimum, and its
+release selects among 12 depths and forms the end term over 8 states, about 1,300 cells per window position. Each of
+the 32 hypothesis units of the branch-metric array holds four multipliers of about 8 by 8 bits (the two predictor
+products, the square and the inverse-variance scale), about 800 cells each. The ACS forms 32 radix-4 sums with modulo
+compares and keeps the metric differences that the soft-output unit needs. Scan, port
+buffers, the clock tree and hold repair then add about 7% in placement and routing.
+
+The corrected size is therefore about 80,000 placed cells at 4 conditions. Each further condition adds about 1,100
+cells, mostly in the condition selects of the hypothesis units and in the bank, so 12 conditions synthesize to 81,249
+cells (runs/sizes.rst). The number of conditions stays at 4, the accepted value nearest the original estimate.
 
 Floorplan
 ---------
