@@ -66,7 +66,7 @@ Plan review
      - medium
      - Each domain is one contiguous segment of a chain, and the shift constraints put a generated clock of ratio one
        on each divider gate's output.
-     - sign-off hold slack in shift mode at FF, +4.4 ps (runs/full3.rst); scan shift simulation of all 16 chains
+     - sign-off hold slack in shift mode at FF, +11.5 ps (runs/clean2.rst); scan shift simulation of all 16 chains
        (``make check-scan``)
 
 Second review

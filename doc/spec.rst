@@ -524,3 +524,8 @@ Hold uncertainty is 8 ps on every clock. Cells and wires are derated by 5% early
 because their views are typical only. The skew budget of 80 ps holds within each domain and between the launch and
 capture registers of every crossing among clk_sym, clk_half and clk_qtr, since a clk_sym to clk_half path has a single
 clk_sym period.
+
+Hold is repaired with a margin beyond the 8 ps uncertainty at each stage that changes the wires: 10 ps after the tree,
+5 ps at global routing and 12 ps on the routed database. The routed stage pads most, because detailed routing took
+about 5 ps of the global-route margin and the routes of the repaired nets change once more. The shortest hold paths
+are the scan joins from one flop to the next, whose SI hold check holds in both modes.
