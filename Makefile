@@ -58,7 +58,7 @@ $(eval $(call digest,route_eco,$(B)/9_route_detail.odb flow/route_eco.tcl flow/e
 $(eval $(call digest,final,$(B)/10_route_eco.odb flow/final.tcl flow/extraction.tcl $(TIMED) $(REPORTS)))
 $(eval $(call digest,gds,$(B)/11_final.def flow/gds.py))
 $(eval $(call digest,final_picture,$(B)/11_final.def flow/picture.py))
-$(eval $(call digest,abstract,$(B)/11_final.odb $(B)/11_final.spef flow/abstract.tcl $(TIMED)))
+$(eval $(call digest,abstract,$(B)/11_final.odb $(B)/11_final.spef flow/abstract.tcl flow/lef_obstructions.py $(TIMED)))
 $(eval $(call digest,path_classes,$(B)/11_final.odb $(B)/11_final.spef flow/path_classes.tcl flow/settings.tcl constraints/pdnp_func.sdc))
 $(eval $(call digest,timing_model,$(B)/11_final.odb $(B)/11_final.spef flow/timing_model.tcl flow/settings.tcl constraints/pdnp_func.sdc))
 
@@ -134,6 +134,7 @@ handoff: $(H)/pdnp.gds $(H)/pdnp.lef $(H)/pdnp_SS.lib $(H)/pdnp_FF.lib $(H)/pdnp
 
 $(H)/pdnp.lef $(H)/pdnp_func.sdc $(H)/pdnp_shift.sdc &: $(B)/digest/abstract
 	$(LAYOUT) flow/abstract.tcl > $(B)/logs/abstract.log 2>&1
+	python3 flow/lef_obstructions.py $(B)/pdnp_abstract.lef $(H)/pdnp.lef >> $(B)/logs/abstract.log
 
 $(H)/pdnp_%.lib: $(B)/digest/timing_model
 	FLOW_CORNER=$* $(LAYOUT) flow/timing_model.tcl > $(B)/logs/timing_model_$*.log 2>&1

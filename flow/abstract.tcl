@@ -7,5 +7,5 @@ read_spef $build/11_final.spef
 
 set handoff $build/handoff
 file mkdir $handoff
-write_abstract_lef -bloat_occupied_layers $handoff/pdnp.lef
+write_abstract_lef -bloat_occupied_layers $build/pdnp_abstract.lef
 foreach mode {func shift} { write_sdc -mode $mode $handoff/pdnp_$mode.sdc }

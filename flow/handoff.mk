@@ -15,7 +15,7 @@ handoff: $(addprefix $(H)/,$(HANDOFF_REPORTS)) $(H)/MANIFEST.txt
 # how each file is made, for the manifest
 FINAL_NAME := $(notdir $(FINAL))
 made_by.pdnp.gds := make gds, flow/gds.py on $(FINAL_NAME).def
-made_by.pdnp.lef := flow/abstract.tcl, write_abstract_lef
+made_by.pdnp.lef := flow/abstract.tcl, write_abstract_lef, pins cut out of the obstructions by flow/lef_obstructions.py
 made_by.pdnp_func.sdc := flow/abstract.tcl, write_sdc of constraints/pdnp_func.sdc
 made_by.pdnp_shift.sdc := flow/abstract.tcl, write_sdc of constraints/pdnp_shift.sdc
 made_by.pdnp_SS.lib := flow/timing_model.tcl at SS, write_timing_model

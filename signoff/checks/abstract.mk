@@ -15,7 +15,8 @@ check-abstract: check-abstract-ports check-abstract-pins check-abstract-arcs che
 check-abstract-arcs: check-abstract-arcs-SS check-abstract-arcs-FF
 
 PIN_FIGURES = abstract_pins_off_layer abstract_pins_off_edge abstract_pins_off_track abstract_pins_off_grid \
-              abstract_pins_outside_middle_third abstract_bus_bits_apart abstract_power_pin_faults abstract_obstruction_gaps
+              abstract_pins_outside_middle_third abstract_bus_bits_apart abstract_power_pin_faults abstract_obstruction_gaps \
+              abstract_pins_covered
 PARENT_FIGURES = parent_nets parent_router_violations parent_nets_unrouted parent_wiring_faults
 
 abstract_ports = python3 signoff/checks/abstract.py ports --handoff $(1) --interface $(or $(2),doc/interface.rst)
@@ -67,6 +68,9 @@ check-abstract-fail:
 	@$(call bad_views,setup_step,pdnp_SS.lib)
 	@awk -f $(BAD)/setup_step.awk $(ABSTRACT_VIEWS)/pdnp_SS.lib > $(BAD_VIEWS)/setup_step/pdnp_SS.lib
 	$(call check_fails,abstract_setup_step,$(call abstract_arcs,$(BAD_VIEWS)/setup_step,SS,$(BAD_VIEWS)/setup_step),FAIL setup smp_data\[0\] rise differs)
+	@$(call bad_views,pins_covered,pdnp.lef)
+	@ln -s $(abspath $(B)/pdnp_abstract.lef) $(BAD_VIEWS)/pins_covered/pdnp.lef
+	$(call check_fails,abstract_pins_covered,$(call abstract_pins,$(BAD_VIEWS)/pins_covered),FAIL clk_sym is covered by an obstruction on M4)
 	@$(call bad_views,wr_in_buried,pdnp.lef)
 	@awk -f $(BAD)/wr_in_buried.awk $(ABSTRACT_VIEWS)/pdnp.lef > $(BAD_VIEWS)/wr_in_buried/pdnp.lef
 	$(call check_fails,abstract_wr_in_buried,$(call abstract_parent,$(BAD_VIEWS)/wr_in_buried,$(BAD_VIEWS)/wr_in_buried),FAIL .*router violations)

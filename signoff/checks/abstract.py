@@ -535,7 +535,7 @@ def check_pins(args):
     scale = Decimal(units)
 
     faults = {key: [] for key in ("off_layer", "off_edge", "off_track", "off_grid", "outside_third", "apart", "power",
-                                  "obstruction")}
+                                  "obstruction", "covered")}
     centers = {}
     for name, data in sorted(pins.items()):
         if data["use"] in ("POWER", "GROUND"):
@@ -607,6 +607,13 @@ def check_pins(args):
         if gap:
             faults["obstruction"].append("%s is open over %s um2 outside the pins" % (layer, gap))
 
+    # a pin under its own block's obstruction cannot be reached by a parent's router that honours it
+    for name, data in sorted(pins.items()):
+        for layer, rect in data["shapes"]:
+            if any(min(rect[2], other[2]) > max(rect[0], other[0]) and min(rect[3], other[3]) > max(rect[1], other[1])
+                   for other in obstructions.get(layer, [])):
+                faults["covered"].append("%s is covered by an obstruction on %s at %s" % (name, layer, _rect(rect)))
+
     for key, lines in faults.items():
         for line in lines:
             print("FAIL %s" % line)
@@ -620,6 +627,7 @@ def check_pins(args):
     print("FIGURE abstract_bus_bits_apart %d" % len(faults["apart"]))
     print("FIGURE abstract_power_pin_faults %d" % len(faults["power"]))
     print("FIGURE abstract_obstruction_gaps %d" % len(faults["obstruction"]))
+    print("FIGURE abstract_pins_covered %d" % len(faults["covered"]))
     return 1 if any(faults.values()) else 0
 
 
