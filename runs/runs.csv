@@ -12,3 +12,4 @@ full2,signoff,16.7,0.0,4.4,0,0,10240,5627fd9,whole sign-off on flow2: FAIL on cr
 full3,signoff,16.7,0.0,4.4,0,0,10240,6e1f387,crossing list added; whole sign-off with --record: SIGNOFF PASS
 clean1,signoff,16.7,0.0,4.4,0,0,10240,1150631,make signoff from a clean checkout: SIGNOFF PASS with record compared; own checks pass
 eco1,signoff timing,16.8,0.0,11.5,0,0,10281,f18f637,post-route hold repair to a 12 ps margin; slack electrical and clocks checks pass on the new layout
+full4,signoff,16.8,0.0,11.5,0,0,10293,ee747bb,whole sign-off with --record on the layout with the post-route hold stage: SIGNOFF PASS 28 checks; mutant 96 survives
