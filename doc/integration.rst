@@ -263,3 +263,10 @@ CORNER is ``SS`` or ``FF``.
    * - ``MANIFEST.txt``
      - size, sha256 and maker of every file, with the commit and the digests of the final database and the files
        written with it
+
+The constraints are written by the layout tool from the database, so they hold every clock, budget and exception
+of ``constraints/pdnp_func.sdc`` and ``constraints/pdnp_shift.sdc`` but not the comments that give each exception
+its reason, and the port drivers name the BUFx2_ASAP7_75t_R cell of the SS library. The timing views were written
+without those drivers, so a parent that times the block from ``pdnp_SS.lib`` and ``pdnp_FF.lib`` should drop the
+set_driving_cell lines when it uses the constraints for budgeting. The LEF is the layout tool's abstract with each
+pin shape cut out of the obstruction of its layer.
