@@ -88,6 +88,7 @@ $(EXCERPTS)/crossings.rst: $(HR)/crossings_SS.txt $(HR)/crossings_FF.txt flow/ha
 
 # every hand-off generator seen to fail on a bad input from tests/cases/handoff
 HANDOFF_BAD := tests/cases/handoff
+check-scripts-fail: handoff-cases
 handoff-cases: $(H)/MANIFEST.txt
 	@mkdir -p $(HANDOFF_RUNS)/bad
 	$(call check_fails,handoff_sourced_sdc,python3 flow/standalone_sdc.py $(HANDOFF_BAD)/sourced.sdc,sources a file)
