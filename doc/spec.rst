@@ -307,6 +307,55 @@ shadow set as ``P1 = p1 << 8``, ``P2 = p2 << 8``, ``B = beta << 8`` and ``V = iv
 from the register write until the last shadow write, at most 8 clk_qtr cycles. Pairs in the pipeline during a load
 use old and new coefficients in an order that is free.
 
+Memory access
+-------------
+
+Every memory access takes one clk_qtr edge, and a memory is read or written only for the causes below, at the edges
+given. Edges are counted in clk_qtr cycles. ``Q`` is the clk_qtr edge at or before the clk_sym edge that registers a
+counted record, and ``X`` is the edge at which the register file executes a ring request, which lies after the request
+and before its answer. A request answered other than done accesses no memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Access
+     - Cause
+     - Edge
+   * - statistics memory ``j``
+     - read of word ``a``
+     - counted record of phase ``j`` with pattern ``a``
+     - ``Q + 2``
+   * -
+     - write of word ``a``
+     - the updated word of that record
+     - ``Q + 3``
+   * -
+     - read of word ``a``
+     - ring read of either half of STATMEM word ``a`` of memory ``j``
+     - ``X``
+   * -
+     - write of zero to word ``w``, all four memories
+     - clear command
+     - ``X + 1 + w``, ``w`` from 0 to 63
+   * - coefficient memory ``m``
+     - read of words ``3k`` to ``3k+2``, both memories
+     - HEAD_SET write of set ``k``
+     - ``X + 1`` to ``X + 3``
+   * -
+     - read of word ``a``
+     - ring read of either half of COEFMEM word ``a`` of memory ``m``
+     - ``X``
+   * -
+     - write of word ``a``
+     - ring write of the high half of COEFMEM word ``a`` of memory ``m``
+     - ``X``
+
+A COEFMEM write of a low half accesses no memory, because the register file holds the low half until the high half is
+written. A record read at the edge ``X`` of a clear command is not written back, since the clear writes word 0 at
+``X + 1``, and a record in flight when a read path reset begins may be read without being written back. Neither record
+is counted. No memory is accessed while the read path is in reset or while ``scan_en`` is high.
+
 Clocks
 ------
 
