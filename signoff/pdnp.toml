@@ -116,3 +116,39 @@ scheme = "qualified"
 from = ["u_regs.answer_status", "u_regs.answer_data"]
 to = ["u_ring.slot_status_q", "u_ring.slot_data_q"]
 reason = "the answer is held from before the acknowledge rises until the request falls, and the ring node loads it only on the synchronized acknowledge"
+
+# the project's own checks, each on its bad input from tests/cases/checks
+[[fault]]
+name = "reset_free_half_clock"
+build = "sed -i -f tests/cases/checks/free_half_clock.sed build/flow/synth/pdnp.v"
+command = "make check-reset-synth"
+says = "FAIL clk_half"
+needs = ["build/flow/synth/pdnp.v"]
+
+[[fault]]
+name = "loop_delayed_active_copy"
+patch = "tests/cases/checks/delayed_active_copy.patch"
+command = "make check-loop"
+says = "FAIL adaptation loop"
+
+[[fault]]
+name = "crossings_late_active_copy"
+patch = "tests/cases/checks/crossings_late_active_copy.patch"
+command = "make check-crossings-FF"
+says = "FAIL crossing skew at FF"
+needs = ["build/flow/11_final.odb", "build/flow/11_final.spef"]
+
+[[fault]]
+name = "scan_tied_scan_input"
+patch = "tests/cases/checks/scan_tied_scan_input.patch"
+command = "make check-scan"
+says = "FAIL chain"
+needs = ["build/flow/11_final.odb"]
+
+[[fault]]
+name = "ir_drop_hot_memories"
+patch = "tests/cases/checks/ir_drop_hot_memories.patch"
+command = "make check-ir"
+says = "FAIL static IR drop on VDD at FF"
+needs = ["build/flow/11_final.odb", "build/flow/11_final.spef"]
+release = true
