@@ -13,3 +13,5 @@ full3,signoff,16.7,0.0,4.4,0,0,10240,6e1f387,crossing list added; whole sign-off
 clean1,signoff,16.7,0.0,4.4,0,0,10240,1150631,make signoff from a clean checkout: SIGNOFF PASS with record compared; own checks pass
 eco1,signoff timing,16.8,0.0,11.5,0,0,10281,f18f637,post-route hold repair to a 12 ps margin; slack electrical and clocks checks pass on the new layout
 full4,signoff,16.8,0.0,11.5,0,0,10293,ee747bb,whole sign-off with --record on the layout with the post-route hold stage: SIGNOFF PASS 28 checks; mutant 96 survives
+clean2,signoff,16.8,0.0,11.5,0,0,10293,fc2bf52,make signoff from a clean checkout: SIGNOFF PASS 30 checks with record and 4 faults; own checks pass; final netlist EQUIVALENT
+release1,signoff release,16.8,0.0,11.5,0,0,10293,fc2bf52,signoff run --release on the clean2 build: SIGNOFF PASS 30 checks with 5 faults; release 1.0
