@@ -155,6 +155,12 @@ The LLR port therefore repeats the valid pattern of the sample port, and any pat
 cycle. While ``llr_valid`` is low, ``llr_data`` and ``llr_hard`` are 0. An LLR is a 6-bit two's complement number from
 -31 to 31, positive for a 1, in units of half a nat.
 
+From release 1.1 the magnitude of every LLR is limited by the register LLR_LIMIT. An LLR is ``+m`` for a hard decision
+of 1 and ``-m`` for a hard decision of 0, where ``m`` is the lesser of the release 1.0 magnitude and LLR_LIMIT. The
+hard decision is not limited. A limit of 0 therefore gives LLR 0 on both bits of every pair, with ``llr_valid`` and
+``llr_hard`` as before. At the reset value of 31 the LLR port is bit for bit that of release 1.0. Both LLRs of a pair
+are limited by one value of the register, the one that it holds when the pair enters the output register.
+
 Ring
 ----
 
@@ -220,8 +226,8 @@ a read-only register, or an access to an address that is not listed, gives statu
    * - 0x0000
      - ID
      - RO
-     - 0x504401NN
-     - 31:16 0x5044, 15:8 version 1, 7:0 NUM_CONDITIONS
+     - 0x504402NN
+     - 31:16 0x5044, 15:8 version (1 in release 1.0, 2 from release 1.1), 7:0 NUM_CONDITIONS
    * - 0x0001
      - CTRL
      - RW
@@ -247,6 +253,11 @@ a read-only register, or an access to an address that is not listed, gives statu
      - RW
      - 0
      - 6:0 set index; a write starts a load (refused while loader_busy, error at 80 or more)
+   * - 0x0006
+     - LLR_LIMIT
+     - RW
+     - 31
+     - 4:0 ceiling of the LLR magnitude (release 1.1; an error in release 1.0)
    * - 0x0008 to 0x000B
      - LEVEL0 to LEVEL3
      - RW
@@ -309,6 +320,11 @@ Where requests meet
      - records registered within two clk_qtr cycles of the write may or may not be counted; the order is free
    * - MAP, LEVEL or COEF written while pairs are in the pipeline
      - those pairs may use old or new values; the order is free
+   * - LLR_LIMIT written while pairs are in the pipeline
+     - each pair is limited by the old or the new value, the same one for both its LLRs. Every pair presented up to
+       the clk_ring edge at which the node samples the status byte of the write's frame uses the old value. Every pair
+       presented from the first clk_sym edge after the node presents that status byte on ``ring_out_data`` uses the new
+       value
 
 Resets
 ------
@@ -324,7 +340,7 @@ block has a synchronous reset. No port accepts a transfer while the logic behind
      - Minimum low time
      - Other domains meanwhile
    * - rst_sym_n
-     - detector, bank, LMS, statistics unit, loader, register file, divider phase
+     - detector, bank, LMS, statistics unit, loader, register file with LLR_LIMIT, divider phase
      - 40 clk_sym cycles
      - ring requests get status 0x03; the pass-through runs on
    * - rst_wr_n

@@ -143,11 +143,17 @@ For each bit of the pair at position ``q``, with ``best = best(t)``:
    hard = S[best][q]
    end  = min over s with S[s][q] != hard of min(((pm[s] - pm[best]) mod 2^14) >> 3, 31), or 31 if there is none
    mag  = min(R[best][q], end)
-   llr  = +mag if hard = 1, -mag if hard = 0            6-bit two's complement
+   m    = min(mag, LIMIT)                               from release 1.1
+   llr  = +m if hard = 1, -m if hard = 0                6-bit two's complement
 
 The end term takes the competing end states into account. Without it, the newest bits of a pair that leaves before its
 window has filled would keep the initial reliability of 31, because the paths that merge into one state agree in its
 three newest bits. A positive LLR favours a 1.
+
+``LIMIT`` is the register LLR_LIMIT (0 to 31, reset 31) as it stands just before edge ``a+21``, at which the pair
+enters the output register, so both bits of a pair take the same value. Release 1.0 has no limit, which equals a limit
+of 31, since ``mag`` is at most 31. The limit is applied after the hard decision is taken and changes neither the
+hard decision nor the release timing.
 
 Tentative decisions
 ~~~~~~~~~~~~~~~~~~~
@@ -193,7 +199,7 @@ a valid flag.
    * - a+20
      - hard decisions, reliabilities and end terms at the release depth
    * - a+21
-     - output register; the LLRs are sampled by the decoder at ``a+22``
+     - output register, with the magnitude limited by LLR_LIMIT; the LLRs are sampled by the decoder at ``a+22``
 
 Sample to LLR is therefore 22 cycles, within the budget of 28. The active coefficients reach a hypothesis unit through
 a select register per hypothesis that loads ``active[MAP[h]]`` at every edge. Pair ``a`` therefore uses the taps of the
@@ -399,6 +405,21 @@ Every path among clk_sym, clk_half and clk_qtr is timed at its true edges, so a 
 clk_sym period when it leaves between clk_half edges. clk_wr and clk_ring are asynchronous. The only crossing into or
 out of clk_ring is the request and acknowledge handshake of the ring node, with two-flop synchronizers and held data.
 clk_wr has no crossing.
+
+LLR limit (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+LLR_LIMIT is a 5-bit clk_qtr register of its own (``pdnp_llr_limit``, instance ``u_llr_limit``), reset with the
+register file. The register file decodes address 0x0006, gives the register its write enable and write data, and
+reads it back through its read mux. The register is placed beside the soft-output unit at the east edge, so the two
+long legs across the die (write enable and data in, read data back) are clk_qtr to clk_qtr paths with 4 ns. Only the
+short hop from the register into the LLR output register is a clk_qtr to clk_sym path. It is timed at its true edges,
+with one clk_sym period from a clk_qtr edge, and carries no exception.
+
+The register is written at the clk_qtr edge that executes the ring write. The answer of that write passes the
+acknowledge synchronizer of the ring node and waits for the frame's status byte, so it leaves the node at least two
+clk_ring cycles after the register has changed. Pairs that enter the output register after the write therefore use
+the new value, which gives the bound stated in the interface specification with a wide margin.
 
 Size
 ----
