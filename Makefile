@@ -168,3 +168,5 @@ include tools/equiv.mk
 include tools/sizes.mk
 include signoff/checks/checks.mk
 include flow/handoff.mk
+
+include eco/llr_limit/eco.mk
