@@ -25,6 +25,65 @@ ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EB)/
 # synthesis of the copy with the settings of release 1.0
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(EB)/design.json tools/synth.tcl constraints/pdnp_func.sdc
+$(B)/digest/eco_synth: $(EB)/design.json FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(EB)/design.json $(ECO_RTL) tools/synth.tcl constraints/pdnp_func.sdc > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_NETLIST): $(B)/digest/eco_synth
 	@mkdir -p $(@D) $(ECO_FLOW)/reports $(ECO_FLOW)/logs
 	$(SYNTHESIS) $(SYNTHESIS_SCRIPT) $@ $(ECO_FLOW)/reports $(THREADS) constraints/pdnp_func.sdc $(ECO_RTL) > $(ECO_FLOW)/logs/synth.log 2>&1
+
+include tools/eco.mk
+
+# the changed cones, as lists for the layout scripts
+ECO_LEFS = $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
+
+$(ECO_FLOW)/cones.tcl: $(FLOW_NETLIST) $(ECO_NETLIST) $(ECO_FLOW)/changed.txt flow/eco_cones.py
+	python3 flow/eco_cones.py --old $(FLOW_NETLIST) --new $(ECO_NETLIST) --lef $(ECO_LEFS) \
+	    --changed $(ECO_FLOW)/changed.txt --patch $(ECO_FLOW)/cones.json --tcl $@.new > $(ECO_FLOW)/reports/cones.txt
+	mv $@.new $@
+
+# the ECO's stages on the routed 1.0 database, each saved
+.PHONY: eco eco-insert eco-route eco-repair eco-final eco-gds eco-picture
+eco: eco-gds eco-picture
+eco-insert: $(ECO_FLOW)/12_eco_insert.odb
+eco-route: $(ECO_FLOW)/13_eco_route.odb
+eco-repair: $(ECO_FLOW)/14_eco_repair.odb
+eco-final: $(ECO_FLOW)/15_eco_final.odb
+eco-gds: $(ECO_FLOW)/15_eco_final.gds
+eco-picture: $(ECO_FLOW)/15_eco_final.png
+
+ECO_TIMED := $(TIMED) $(REPORTS) flow/extraction.tcl eco/$(ECO_NAME)/touched.tcl
+$(eval $(call digest,eco_insert,$(B)/11_final.odb $(ECO_FLOW)/cones.tcl eco/$(ECO_NAME)/insert.tcl flow/settings.tcl))
+$(eval $(call digest,eco_route,$(ECO_FLOW)/12_eco_insert.odb eco/$(ECO_NAME)/route.tcl $(ECO_TIMED)))
+$(eval $(call digest,eco_repair,$(ECO_FLOW)/13_eco_route.odb eco/$(ECO_NAME)/repair.tcl $(ECO_TIMED)))
+$(eval $(call digest,eco_final,$(ECO_FLOW)/14_eco_repair.odb eco/$(ECO_NAME)/final.tcl $(ECO_TIMED)))
+$(eval $(call digest,eco_gds,$(ECO_FLOW)/15_eco_final.def flow/gds.py))
+$(eval $(call digest,eco_picture,$(ECO_FLOW)/15_eco_final.def flow/picture.py))
+
+ECO_STAGE = FLOW_BUILD=$(ECO_FLOW) ECO_START=$(B)/11_final.odb /usr/bin/time -a -o $(ECO_FLOW)/logs/stages.txt -f "eco_$(1) %e s %M kB" $(LAYOUT) eco/$(ECO_NAME)/$(1).tcl \
+	> $(ECO_FLOW)/logs/$(1).log 2>&1
+
+$(ECO_FLOW)/12_eco_insert.odb $(ECO_FLOW)/12_eco_insert.def &: $(B)/digest/eco_insert
+	@mkdir -p $(ECO_FLOW)/logs
+	$(call ECO_STAGE,insert)
+
+$(ECO_FLOW)/13_eco_route.odb $(ECO_FLOW)/13_eco_route.def &: $(B)/digest/eco_route
+	$(call ECO_STAGE,route)
+
+$(ECO_FLOW)/14_eco_repair.odb $(ECO_FLOW)/14_eco_repair.def &: $(B)/digest/eco_repair
+	$(call ECO_STAGE,repair)
+
+$(ECO_FLOW)/15_eco_final.odb $(ECO_FLOW)/15_eco_final.def $(ECO_FLOW)/15_eco_final.v $(ECO_FLOW)/15_eco_final.spef &: $(B)/digest/eco_final
+	$(call ECO_STAGE,final)
+
+$(ECO_FLOW)/15_eco_final.gds: $(B)/digest/eco_gds
+	$(STREAM) flow/gds.py -rd platform=$(PLATFORM) -rd design=pdnp -rd source=$(ECO_FLOW)/15_eco_final.def \
+		-rd target=$@ -rd lefs="$(STREAM_LEFS)" -rd cells="$(STREAM_CELLS)" -rd allow_empty='fakeram_.*|fakeregfile_.*' \
+		> $(ECO_FLOW)/logs/gds.log 2>&1
+
+$(ECO_FLOW)/15_eco_final.png: $(B)/digest/eco_picture
+	$(STREAM) flow/picture.py -rd platform=$(PLATFORM) -rd design=pdnp -rd source=$(ECO_FLOW)/15_eco_final.def \
+		-rd lefs="$(STREAM_LEFS)" -rd target=$@ -rd width=1200 > $(ECO_FLOW)/logs/picture.log 2>&1
