@@ -21,8 +21,11 @@ PARENT_FIGURES = parent_nets parent_router_violations parent_nets_unrouted paren
 
 abstract_ports = python3 signoff/checks/abstract.py ports --handoff $(1) --interface $(or $(2),doc/interface.rst)
 abstract_pins = python3 signoff/checks/abstract.py pins --handoff $(1) --tech-lef $(TECH_LEF) --tracks-def $(ABSTRACT_DEF)
-# the routed block timed in the layout tool at one corner, then compared with that corner's view
-abstract_arcs = mkdir -p $(3) && CHECK_CORNER=$(2) CHECK_DATABASE=$(ABSTRACT_DATABASE) CHECK_SPEF=$(ABSTRACT_SPEF) \
+# the routed block timed in the layout tool at one corner and at the table points of that corner's view, then
+# compared with the view
+abstract_arcs = mkdir -p $(3) && \
+    python3 signoff/checks/abstract.py points --handoff $(1) --corner $(2) --output $(3)/points_$(2).txt && \
+    CHECK_CORNER=$(2) CHECK_DATABASE=$(ABSTRACT_DATABASE) CHECK_SPEF=$(ABSTRACT_SPEF) CHECK_POINTS=$(3)/points_$(2).txt \
     CHECK_ARCS=$(3)/arcs_$(2).txt $(LAYOUT) signoff/checks/abstract.tcl && \
     python3 signoff/checks/abstract.py arcs --handoff $(1) --corner $(2) --timing $(3)/arcs_$(2).txt \
     --tolerance $(ABSTRACT_TOLERANCE)
@@ -37,9 +40,11 @@ check-abstract-ports:
 check-abstract-pins:
 	$(call check_run,abstract_pins,$(call abstract_pins,$(ABSTRACT_VIEWS)),$(PIN_FIGURES))
 
+ARC_POINTS = low_low low_high high_low high_high inside between
 check-abstract-arcs-SS check-abstract-arcs-FF: check-abstract-arcs-%:
 	$(call check_run,abstract_arcs_$*,$(call abstract_arcs,$(ABSTRACT_VIEWS),$*,$(ABSTRACT)),\
-	    abstract_arcs_$(call lower,$*) abstract_arc_mismatches_$(call lower,$*) abstract_arc_worst_diff_$(call lower,$*)_ps)
+	    abstract_arcs_$(call lower,$*) abstract_arc_mismatches_$(call lower,$*) abstract_arc_worst_diff_$(call lower,$*)_ps \
+	    $(foreach point,$(ARC_POINTS),abstract_arc_worst_diff_$(call lower,$*)_$(point)_ps))
 
 check-abstract-parent:
 	$(call check_run,abstract_parent,$(call abstract_parent,$(ABSTRACT_VIEWS),$(ABSTRACT)/parent),$(PARENT_FIGURES))
@@ -67,7 +72,7 @@ check-abstract-fail:
 	$(call check_fails,abstract_smp_valid_half_track,$(call abstract_pins,$(BAD_VIEWS)/smp_valid_half_track),FAIL smp_valid .* is off the Y tracks of M4)
 	@$(call bad_views,setup_step,pdnp_SS.lib)
 	@awk -f $(BAD)/setup_step.awk $(ABSTRACT_VIEWS)/pdnp_SS.lib > $(BAD_VIEWS)/setup_step/pdnp_SS.lib
-	$(call check_fails,abstract_setup_step,$(call abstract_arcs,$(BAD_VIEWS)/setup_step,SS,$(BAD_VIEWS)/setup_step),FAIL setup smp_data\[0\] rise differs)
+	$(call check_fails,abstract_setup_step,$(call abstract_arcs,$(BAD_VIEWS)/setup_step,SS,$(BAD_VIEWS)/setup_step),FAIL setup smp_data\[0\] rise at low_low .* differs)
 	@$(call bad_views,pins_covered,pdnp.lef)
 	@ln -s $(abspath $(B)/pdnp_abstract.lef) $(BAD_VIEWS)/pins_covered/pdnp.lef
 	$(call check_fails,abstract_pins_covered,$(call abstract_pins,$(BAD_VIEWS)/pins_covered),FAIL clk_sym is covered by an obstruction on M4)

@@ -641,34 +641,71 @@ def _values(values):
 
 # timing arcs
 
-def table_origin(node, path, where):
-    values = node["attrs"].get("values")
-    if not values:
-        raise Failure("%s: %s has no values" % (path, where))
-    first = values[0].split(",")[0]
-    try:
-        return float(first)
-    except ValueError:
-        raise Failure("%s: %s has an unreadable value '%s'" % (path, where, first))
-
-
 # clock pin figures that the arcs do not cover
 CLOCK_PIN_GROUPS = ("min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path")
+CHECKS = ("setup", "hold", "early", "late", "early_transition", "late_transition")
+# The first word of a corner point names the end of the clock transition, the second that of the data transition
+# or the output load. The inside point lies on every axis of the release 1.0 views and the between point on none,
+# so that there the view is read between its points, as the parent's timer reads it.
+POINTS = ("low_low", "low_high", "high_low", "high_high", "inside", "between")
+INSIDE = {"transition": 80.0, "load": 46.08}
+BETWEEN = {"transition": 30.0, "load": 15.0}
 
 
-def table_axes(node, templates):
+def read_table(node, templates, variables, path, where):
     template = templates.get(node["args"][0], {}) if node["args"] else {}
     axes = []
-    for index in ("index_1", "index_2"):
-        values = node["attrs"].get(index, template.get(index))
-        axes.append(float(values[0].split(",")[0]) if values else None)
-    return axes
+    for number, variable in enumerate(variables, 1):
+        if template.get("variable_%d" % number) != variable:
+            raise Failure("%s: %s has %s as variable_%d, not %s"
+                          % (path, where, template.get("variable_%d" % number), number, variable))
+        values = node["attrs"].get("index_%d" % number, template.get("index_%d" % number))
+        try:
+            axis = [float(value) for value in values[0].split(",")]
+        except (TypeError, ValueError):
+            raise Failure("%s: %s has no readable index_%d" % (path, where, number))
+        if any(later <= earlier for earlier, later in zip(axis, axis[1:])):
+            raise Failure("%s: index_%d of %s does not rise" % (path, number, where))
+        axes.append(axis)
+    try:
+        table = [[float(value) for value in row.split(",")] for row in node["attrs"].get("values")]
+    except (TypeError, ValueError):
+        raise Failure("%s: %s has no readable values" % (path, where))
+    # a table of the load alone becomes one row under a clock axis of none
+    if len(axes) == 1:
+        axes.insert(0, None)
+    rows = len(axes[0]) if axes[0] else 1
+    if len(table) != rows or any(len(row) != len(axes[1]) for row in table):
+        raise Failure("%s: %s is not %d by %d" % (path, where, rows, len(axes[1])))
+    return axes, table
+
+
+def axis_position(axis, value):
+    if axis is None or len(axis) == 1:
+        return 0, 0.0
+    if not axis[0] - 1e-3 <= value <= axis[-1] + 1e-3:
+        raise Failure("%.4g lies outside the axis from %s to %s" % (value, axis[0], axis[-1]))
+    index = next((number for number in range(len(axis) - 2) if value <= axis[number + 1]), len(axis) - 2)
+    return index, min(1.0, max(0.0, (value - axis[index]) / (axis[index + 1] - axis[index])))
+
+
+def lookup(axes, table, first, second):
+    # bilinear between table points, as a timer reads the view
+    (row, down), (column, across) = axis_position(axes[0], first), axis_position(axes[1], second)
+    value = 0.0
+    for row_step, row_weight in ((0, 1 - down), (1, down)):
+        for column_step, column_weight in ((0, 1 - across), (1, across)):
+            if row_weight and column_weight:
+                value += row_weight * column_weight * table[row + row_step][column + column_step]
+    return value
 
 
 def liberty_arcs(library, path):
     templates = {node["args"][0]: node["attrs"] for node in library["groups"] if node["kind"] == "lu_table_template"}
     if library["attrs"].get("time_unit") != "1ps":
         raise Failure("%s: time_unit is not 1ps" % path)
+    if library["attrs"].get("capacitive_load_unit") != ["1", "fF"]:
+        raise Failure("%s: capacitive_load_unit is not 1 fF" % path)
     pins, _, _ = liberty_pins(library, path)
     arcs = {}
     for name, pin in pins.items():
@@ -677,33 +714,92 @@ def liberty_arcs(library, path):
             related = timing["attrs"].get("related_pin")
             if kind in ("setup_rising", "hold_rising"):
                 check = kind.split("_")[0]
-                tables = {"rise": "rise_constraint", "fall": "fall_constraint"}
+                tables = {(check, "rise"): "rise_constraint", (check, "fall"): "fall_constraint"}
+                variables = ("related_pin_transition", "constrained_pin_transition")
                 # both transitions zero
-                origin = [0.0, 0.0]
+                origin = 0.0
             elif kind == "rising_edge":
                 check = "early" if "sdf_cond" in timing["attrs"] else "late"
-                tables = {"rise": "cell_rise", "fall": "cell_fall"}
+                tables = {(check, "rise"): "cell_rise", (check, "fall"): "cell_fall",
+                          (check + "_transition", "rise"): "rise_transition",
+                          (check + "_transition", "fall"): "fall_transition"}
                 # a clock at zero transition and the output pin's own capacitance, no external load
                 try:
-                    origin = [0.0, float(pin["attrs"]["capacitance"])]
+                    origin = float(pin["attrs"]["capacitance"])
                 except (KeyError, ValueError):
                     raise Failure("%s: output %s has no readable capacitance" % (path, name))
             elif kind in CLOCK_PIN_GROUPS:
                 continue
             else:
                 raise Failure("%s: %s has a %s arc, which is not compared" % (path, name, kind))
-            for edge, table in tables.items():
+            for (check, edge), table in tables.items():
+                where = "%s %s of %s" % (kind, table, name)
                 nodes = [node for node in timing["groups"] if node["kind"] == table]
                 if len(nodes) != 1:
                     raise Failure("%s: %s %s of %s has no single %s" % (path, kind, related, name, table))
-                axes = table_axes(nodes[0], templates)
-                if any(axis is None or abs(axis - value) > 1e-3 for axis, value in zip(axes, origin)):
-                    raise Failure("%s: %s of %s starts at %s, not at %s" % (path, table, name, axes, origin))
+                if table.endswith("_transition"):
+                    variables = ("total_output_net_capacitance",)
+                elif kind == "rising_edge":
+                    variables = ("input_net_transition", "total_output_net_capacitance")
+                axes, values = read_table(nodes[0], templates, variables, path, where)
+                starts = [axis[0] for axis in axes if axis]
+                if any(abs(start - value) > 1e-3 for start, value in zip(starts, [0.0, origin][-len(starts):])):
+                    raise Failure("%s: %s starts at %s, not at the first table point" % (path, where, starts))
                 key = (check, name, edge)
                 if key in arcs:
                     raise Failure("%s: two %s arcs for %s %s" % (path, check, name, edge))
-                arcs[key] = (related, table_origin(nodes[0], path, "%s %s of %s" % (kind, table, name)))
+                arcs[key] = {"related": related, "axes": axes, "table": values, "capacitance": origin}
     return arcs
+
+
+def axis_ends(model, path):
+    # the session gives a port one transition at a point, so every table of the port must end where the others do
+    ends = {}
+    for (check, pin, edge), arc in sorted(model.items()):
+        for port, axis in ((arc["related"], arc["axes"][0]), (pin, arc["axes"][1])):
+            if axis is None:
+                continue
+            span = (axis[0], axis[-1])
+            if port in ends and any(abs(old - new) > 1e-3 for old, new in zip(ends[port], span)):
+                raise Failure("%s: the tables of %s run from %s to %s and from %s to %s"
+                              % (path, port, ends[port][0], ends[port][1], span[0], span[1]))
+            ends.setdefault(port, span)
+    return ends
+
+
+def point_coordinates(point, check, pin, arc, ends):
+    clock, other = point.split("_") if "_" in point else (point, point)
+    quantity = "transition" if check in ("setup", "hold") else "load"
+    choices = {"low": 0, "high": 1}
+    first = ends[arc["related"]][choices[clock]] if clock in choices else INSIDE["transition"] if clock == "inside" \
+        else BETWEEN["transition"]
+    second = ends[pin][choices[other]] if other in choices else INSIDE[quantity] if other == "inside" \
+        else BETWEEN[quantity]
+    return first, second
+
+
+def write_points(args):
+    library_path = os.path.join(args.handoff, "pdnp_%s.lib" % args.corner)
+    model = liberty_arcs(read_liberty(library_path), library_path)
+    ends = axis_ends(model, library_path)
+    lines = []
+    for point in POINTS:
+        lines.append("POINT %s" % point)
+        settings = {}
+        for (check, pin, edge), arc in sorted(model.items()):
+            first, second = point_coordinates(point, check, pin, arc, ends)
+            settings[("TRANSITION", arc["related"])] = first
+            if check in ("setup", "hold"):
+                settings[("TRANSITION", pin)] = second
+            else:
+                # the view's load axis counts the pin's own capacitance, set_load only the load outside
+                settings[("LOAD", pin)] = second - arc["capacitance"]
+        for (kind, port), value in sorted(settings.items()):
+            lines.append("%s %s %s %.4f" % (kind, point, port, value))
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("CHECK %d points of %d arcs at %s in %s" % (len(POINTS), len(model), args.corner, args.output))
+    return 0
 
 
 def read_block_timing(path):
@@ -712,14 +808,14 @@ def read_block_timing(path):
         words = line.split()
         if not words or words[0] != "ARC":
             continue
-        if len(words) != 6 or words[1] not in ("setup", "hold", "early", "late") or words[3] not in ("rise", "fall"):
+        if len(words) != 7 or words[1] not in POINTS or words[2] not in CHECKS or words[4] not in ("rise", "fall"):
             raise Failure("%s:%d: unparsed line '%s'" % (path, number, line))
         try:
-            value = float(words[5])
+            value = float(words[6])
         except ValueError:
-            raise Failure("%s:%d: unparsed value '%s'" % (path, number, words[5]))
-        key = (words[1], words[2], words[3])
-        arcs[key] = (words[4], max(value, arcs[key][1]) if key in arcs else value)
+            raise Failure("%s:%d: unparsed value '%s'" % (path, number, words[6]))
+        key = (words[1], words[2], words[3], words[4])
+        arcs[key] = (words[5], max(value, arcs[key][1]) if key in arcs else value)
     if not arcs:
         raise Failure("%s holds no ARC line" % path)
     return arcs
@@ -729,49 +825,55 @@ def check_arcs(args):
     corner = args.corner
     library_path = os.path.join(args.handoff, "pdnp_%s.lib" % corner)
     model = liberty_arcs(read_liberty(library_path), library_path)
+    ends = axis_ends(model, library_path)
     block = read_block_timing(args.timing)
     clocks = read_constraints(os.path.join(args.handoff, "pdnp_func.sdc"),
                               expected_bits(read_interface(args.interface)))["clocks"]
     misses = []
-    worst = 0.0
-    worst_arc = None
-    for key in sorted(set(model) | set(block)):
+    worst = {point: (0.0, None) for point in POINTS}
+    for key in sorted(set(model) | {key[1:] for key in block}):
         check, pin, edge = key
-        if key not in block:
-            misses.append("the model has a %s arc on %s %s that the block lacks" % (check, pin, edge))
-            continue
         if key not in model:
             misses.append("the block has a %s arc on %s %s that the model lacks" % (check, pin, edge))
             continue
-        related, expected = model[key]
-        clock, measured = block[key]
-        if clocks.get(clock) != related:
-            misses.append("%s %s %s: the model relates it to %s, the block to clock %s at %s"
-                          % (check, pin, edge, related, clock, clocks.get(clock)))
-        difference = abs(expected - measured)
-        if difference > worst:
-            worst, worst_arc = difference, "%s %s %s: model %.2f ps, block %.2f ps" % (check, pin, edge, expected,
-                                                                                       measured)
-        if difference > args.tolerance:
-            misses.append("%s %s %s differs by %.2f ps: model %.2f, block %.2f"
-                          % (check, pin, edge, difference, expected, measured))
+        arc = model[key]
+        for point in POINTS:
+            if (point,) + key not in block:
+                misses.append("the model has a %s arc on %s %s that the block lacks at %s" % (check, pin, edge, point))
+                continue
+            clock, measured = block[(point,) + key]
+            if clocks.get(clock) != arc["related"]:
+                misses.append("%s %s %s at %s: the model relates it to %s, the block to clock %s at %s"
+                              % (check, pin, edge, point, arc["related"], clock, clocks.get(clock)))
+            first, second = point_coordinates(point, check, pin, arc, ends)
+            expected = lookup(arc["axes"], arc["table"], first, second)
+            difference = abs(expected - measured)
+            where = "%s %s %s at %s (%.4g, %.4g)" % (check, pin, edge, point, first, second)
+            if difference > worst[point][0]:
+                worst[point] = (difference, "%s: model %.2f ps, block %.2f ps" % (where, expected, measured))
+            if difference > args.tolerance:
+                misses.append("%s differs by %.2f ps: model %.2f, block %.2f" % (where, difference, expected, measured))
     for line in misses:
         print("FAIL %s at %s" % (line, corner))
-    counts = {check: sum(1 for key in model if key[0] == check) for check in ("setup", "hold", "early", "late")}
-    print("CHECK %s: %d setup, %d hold, %d early and %d late clock-to-output arcs, within %.1f ps"
-          % (corner, counts["setup"], counts["hold"], counts["early"], counts["late"], args.tolerance))
-    if worst_arc:
-        print("CHECK worst at %s: %s" % (corner, worst_arc))
+    counts = {check: sum(1 for key in model if key[0] == check) for check in CHECKS}
+    print("CHECK %s: %d setup, %d hold, %d early and %d late clock-to-output arcs, %d early and %d late output "
+          "transitions, at %d points each, within %.1f ps"
+          % ((corner,) + tuple(counts[check] for check in CHECKS) + (len(POINTS), args.tolerance)))
+    for point in POINTS:
+        if worst[point][1]:
+            print("CHECK worst at %s %s: %s" % (corner, point, worst[point][1]))
     lower = corner.lower()
     print("FIGURE abstract_arcs_%s %d" % (lower, len(model)))
     print("FIGURE abstract_arc_mismatches_%s %d" % (lower, len(misses)))
-    print("FIGURE abstract_arc_worst_diff_%s_ps %.2f" % (lower, worst))
+    for point in POINTS:
+        print("FIGURE abstract_arc_worst_diff_%s_%s_ps %.2f" % (lower, point, worst[point][0]))
+    print("FIGURE abstract_arc_worst_diff_%s_ps %.2f" % (lower, max(value for value, _ in worst.values())))
     return 1 if misses else 0
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("part", choices=("ports", "pins", "arcs"))
+    parser.add_argument("part", choices=("ports", "pins", "points", "arcs"))
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--integration", default="doc/integration.rst")
@@ -781,6 +883,7 @@ def main():
     parser.add_argument("--tracks-def")
     parser.add_argument("--corner")
     parser.add_argument("--timing")
+    parser.add_argument("--output")
     parser.add_argument("--tolerance", type=float, default=1.0)
     args = parser.parse_args()
     if not os.path.isdir(args.handoff):
@@ -793,6 +896,10 @@ def main():
             if not args.tech_lef or not args.tracks_def:
                 raise Failure("pins needs --tech-lef and --tracks-def")
             return check_pins(args)
+        if args.part == "points":
+            if not args.corner or not args.output:
+                raise Failure("points needs --corner and --output")
+            return write_points(args)
         if not args.corner or not args.timing:
             raise Failure("arcs needs --corner and --timing")
         return check_arcs(args)

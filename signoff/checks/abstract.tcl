@@ -1,10 +1,10 @@
-foreach name {CHECK_CORNER CHECK_DATABASE CHECK_SPEF CHECK_ARCS} {
+foreach name {CHECK_CORNER CHECK_DATABASE CHECK_SPEF CHECK_POINTS CHECK_ARCS} {
     if {![info exists ::env($name)]} {
         puts "FAIL $name is not set"
         exit 1
     }
 }
-foreach file [list $::env(CHECK_DATABASE) $::env(CHECK_SPEF)] {
+foreach file [list $::env(CHECK_DATABASE) $::env(CHECK_SPEF) $::env(CHECK_POINTS)] {
     if {![file exists $file]} {
         puts "FAIL $file is missing"
         exit 1
@@ -33,55 +33,93 @@ source $platform/setRC.tcl
 
 proc ps {seconds} { expr {$seconds * 1e12} }
 
+# port transitions and loads at each table point
+set points {}
+set source [open $::env(CHECK_POINTS)]
+foreach line [split [read $source] \n] {
+    switch -- [lindex $line 0] {
+        POINT { lappend points [lindex $line 1] }
+        TRANSITION - LOAD { dict set settings [lindex $line 1] [lindex $line 0] [lindex $line 2] [lindex $line 3] }
+        "" {}
+        default {
+            puts "FAIL $::env(CHECK_POINTS): unparsed line '$line'"
+            exit 1
+        }
+    }
+}
+close $source
+if {![llength $points]} {
+    puts "FAIL $::env(CHECK_POINTS) holds no point"
+    exit 1
+}
+
+proc set_point {point} {
+    foreach {port value} [dict get $::settings $point TRANSITION] {
+        set_input_transition $value [get_ports $port]
+    }
+    foreach {port value} [dict get $::settings $point LOAD] {
+        set_load $value [get_ports $port]
+    }
+}
+
 # The views give each input check as the data delay from the pin less the capture clock's latency, plus
 # the register's own setup or hold, all with the derates of the constraints. A max_delay that ignores
 # the clock latency still counts it there, so the latency is taken from the clock arrival either way.
+# The outputs carry the point's load, as in the parent, although the view gives the load to clock-to-output alone.
 set arcs {}
-foreach port [all_inputs -no_clocks] {
-    set pin [get_full_name $port]
-    foreach edge {rise fall} {
-        foreach {check delay} {setup max hold min} {
-            set worst {}
-            foreach end [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1] {
-                if {[$end is_output_delay]} {
-                    puts "FAIL $pin reaches output [get_full_name [$end pin]], an arc that is not compared"
-                    exit 1
+foreach point $points {
+    set_point $point
+    foreach port [all_inputs -no_clocks] {
+        set pin [get_full_name $port]
+        foreach edge {rise fall} {
+            foreach {check delay} {setup max hold min} {
+                set worst {}
+                foreach end [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1] {
+                    if {[$end is_output_delay]} {
+                        puts "FAIL $pin reaches output [get_full_name [$end pin]], an arc that is not compared"
+                        exit 1
+                    }
+                    set clock [get_name [$end target_clk]]
+                    set latency [ps [expr {[$end target_clk_arrival] - [$end target_clk_time]}]]
+                    set data [ps [expr {[$end data_arrival_time] - [[lindex [$end points] 0] arrival]}]]
+                    set margin [ps [$end margin]]
+                    set value [expr {$check eq "setup" ? $data - $latency + $margin : $latency - $data + $margin}]
+                    if {$worst eq "" || $value > [lindex $worst 1]} { set worst [list $clock $value] }
                 }
-                set clock [get_name [$end target_clk]]
-                set latency [ps [expr {[$end target_clk_arrival] - [$end target_clk_time]}]]
-                set data [ps [expr {[$end data_arrival_time] - [[lindex [$end points] 0] arrival]}]]
-                set margin [ps [$end margin]]
-                set value [expr {$check eq "setup" ? $data - $latency + $margin : $latency - $data + $margin}]
-                if {$worst eq "" || $value > [lindex $worst 1]} { set worst [list $clock $value] }
+                if {$worst ne ""} { lappend arcs [list $point $check $pin $edge {*}$worst] }
             }
-            if {$worst ne ""} { lappend arcs [list $check $pin $edge {*}$worst] }
         }
     }
 }
 
-# Clock-to-output is written without derates, which the parent applies to the arcs itself, and at
-# the table's first load, the pin alone.
+# Clock-to-output is written without derates, which the parent applies to the arcs itself.
 unset_timing_derate
-set_load 0 [all_outputs]
-foreach port [all_outputs] {
-    set pin [get_full_name $port]
-    foreach edge {rise fall} {
-        foreach {check delay} {late max early min} {
-            set worst {}
-            foreach end [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1] {
-                if {![$end is_output_delay]} continue
-                set clock [get_name [$end source_clk]]
-                set value [ps [$end data_arrival_time]]
-                if {$worst eq "" || ($check eq "late" ? $value > [lindex $worst 1] : $value < [lindex $worst 1])} {
-                    set worst [list $clock $value]
+foreach point $points {
+    set_point $point
+    foreach port [all_outputs] {
+        set pin [get_full_name $port]
+        foreach edge {rise fall} {
+            foreach {check delay} {late max early min} {
+                set worst {}
+                foreach end [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1] {
+                    if {![$end is_output_delay]} continue
+                    set clock [get_name [$end source_clk]]
+                    set value [ps [$end data_arrival_time]]
+                    if {$worst eq "" || ($check eq "late" ? $value > [lindex $worst 1] : $value < [lindex $worst 1])} {
+                        set worst [list $clock $value]
+                    }
+                }
+                if {$worst ne ""} {
+                    lappend arcs [list $point $check $pin $edge {*}$worst]
+                    set transition [get_property $port slew_[expr {$check eq "late" ? "max" : "min"}]_$edge]
+                    lappend arcs [list $point ${check}_transition $pin $edge [lindex $worst 0] $transition]
                 }
             }
-            if {$worst ne ""} { lappend arcs [list $check $pin $edge {*}$worst] }
         }
     }
 }
 
 set file [open $::env(CHECK_ARCS) w]
-foreach arc $arcs { puts $file [format "ARC %s %s %s %s %.3f" {*}$arc] }
+foreach arc $arcs { puts $file [format "ARC %s %s %s %s %s %.3f" {*}$arc] }
 close $file
-puts "CHECK [llength $arcs] arcs of the routed block at $corners in $::env(CHECK_ARCS)"
+puts "CHECK [llength $arcs] arcs of the routed block at $corners and [llength $points] points in $::env(CHECK_ARCS)"
