@@ -73,6 +73,9 @@ check-abstract-fail:
 	@$(call bad_views,setup_step,pdnp_SS.lib)
 	@awk -f $(BAD)/setup_step.awk $(ABSTRACT_VIEWS)/pdnp_SS.lib > $(BAD_VIEWS)/setup_step/pdnp_SS.lib
 	$(call check_fails,abstract_setup_step,$(call abstract_arcs,$(BAD_VIEWS)/setup_step,SS,$(BAD_VIEWS)/setup_step),FAIL setup smp_data\[0\] rise at low_low .* differs)
+	@$(call bad_views,hold_far_corner,pdnp_SS.lib)
+	@awk -f $(BAD)/hold_far_corner.awk $(ABSTRACT_VIEWS)/pdnp_SS.lib > $(BAD_VIEWS)/hold_far_corner/pdnp_SS.lib
+	$(call check_fails,abstract_hold_far_corner,$(call abstract_arcs,$(BAD_VIEWS)/hold_far_corner,SS,$(BAD_VIEWS)/hold_far_corner),FAIL hold smp_data\[0\] rise at high_high .* differs)
 	@$(call bad_views,pins_covered,pdnp.lef)
 	@ln -s $(abspath $(B)/pdnp_abstract.lef) $(BAD_VIEWS)/pins_covered/pdnp.lef
 	$(call check_fails,abstract_pins_covered,$(call abstract_pins,$(BAD_VIEWS)/pins_covered),FAIL clk_sym is covered by an obstruction on M4)
