@@ -5,6 +5,8 @@ export FLOW_BUILD := build/flow
 export FLOW_NETLIST := $(FLOW_BUILD)/synth/pdnp.v
 
 B := $(FLOW_BUILD)
+# the database that the hand-off is made from
+FINAL := $(B)/11_final
 DESIGN ?= design.json
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 export SYNTH_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["inc"] or []))')
@@ -58,9 +60,9 @@ $(eval $(call digest,route_eco,$(B)/9_route_detail.odb flow/route_eco.tcl flow/e
 $(eval $(call digest,final,$(B)/10_route_eco.odb flow/final.tcl flow/extraction.tcl $(TIMED) $(REPORTS)))
 $(eval $(call digest,gds,$(B)/11_final.def flow/gds.py))
 $(eval $(call digest,final_picture,$(B)/11_final.def flow/picture.py))
-$(eval $(call digest,abstract,$(B)/11_final.odb $(B)/11_final.spef flow/abstract.tcl flow/lef_obstructions.py $(TIMED)))
+$(eval $(call digest,abstract,$(FINAL).odb $(FINAL).spef flow/abstract.tcl flow/lef_obstructions.py $(TIMED)))
 $(eval $(call digest,path_classes,$(B)/11_final.odb $(B)/11_final.spef flow/path_classes.tcl flow/settings.tcl constraints/pdnp_func.sdc))
-$(eval $(call digest,timing_model,$(B)/11_final.odb $(B)/11_final.spef flow/timing_model.tcl flow/settings.tcl constraints/pdnp_func.sdc))
+$(eval $(call digest,timing_model,$(FINAL).odb $(FINAL).spef flow/timing_model.tcl flow/settings.tcl constraints/pdnp_func.sdc))
 
 $(FLOW_NETLIST): $(B)/digest/synth
 	@mkdir -p $(@D) $(B)/reports $(B)/logs
@@ -133,21 +135,21 @@ H := $(B)/handoff
 handoff: $(H)/pdnp.gds $(H)/pdnp.lef $(H)/pdnp_SS.lib $(H)/pdnp_FF.lib $(H)/pdnp.v $(H)/pdnp.spef $(H)/pdnp_func.sdc $(H)/pdnp_shift.sdc
 
 $(H)/pdnp.lef $(H)/pdnp_func.sdc $(H)/pdnp_shift.sdc &: $(B)/digest/abstract
-	$(LAYOUT) flow/abstract.tcl > $(B)/logs/abstract.log 2>&1
+	HANDOFF_DATABASE=$(FINAL).odb HANDOFF_VIEWS=$(H) $(LAYOUT) flow/abstract.tcl > $(B)/logs/abstract.log 2>&1
 	python3 flow/lef_obstructions.py $(B)/pdnp_abstract.lef $(H)/pdnp.lef >> $(B)/logs/abstract.log
 
 $(H)/pdnp_%.lib: $(B)/digest/timing_model
-	FLOW_CORNER=$* $(LAYOUT) flow/timing_model.tcl > $(B)/logs/timing_model_$*.log 2>&1
+	FLOW_CORNER=$* HANDOFF_DATABASE=$(FINAL).odb HANDOFF_VIEWS=$(H) $(LAYOUT) flow/timing_model.tcl > $(B)/logs/timing_model_$*.log 2>&1
 
-$(H)/pdnp.gds: $(B)/11_final.gds
+$(H)/pdnp.gds: $(FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(H)/pdnp.v: $(B)/11_final.v
+$(H)/pdnp.v: $(FINAL).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(H)/pdnp.spef: $(B)/11_final.spef
+$(H)/pdnp.spef: $(FINAL).spef
 	@mkdir -p $(@D)
 	cp $< $@
 

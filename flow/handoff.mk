@@ -1,5 +1,4 @@
 # hand-off reports and manifest
-FINAL := $(B)/11_final
 HR := $(H)/reports
 HANDOFF_RUNS := $(B)/handoff_runs
 HANDOFF_SCENES := func_SS func_FF shift_SS shift_FF
@@ -13,15 +12,18 @@ HANDOFF_REPORTS := $(foreach scene,$(HANDOFF_SCENES),reports/timing_$(scene).txt
 handoff: $(addprefix $(H)/,$(HANDOFF_REPORTS)) $(H)/MANIFEST.txt
 
 # how each file is made, for the manifest
+HANDOFF_TARGET ?= make handoff
 FINAL_NAME := $(notdir $(FINAL))
-made_by.pdnp.gds := make gds, flow/gds.py on $(FINAL_NAME).def
+FINAL_MADE_BY ?= make final, flow/final.tcl
+GDS_MADE_BY ?= make gds, flow/gds.py on $(FINAL_NAME).def
+made_by.pdnp.gds := $(GDS_MADE_BY)
 made_by.pdnp.lef := flow/abstract.tcl, write_abstract_lef, pins cut out of the obstructions by flow/lef_obstructions.py
 made_by.pdnp_func.sdc := flow/abstract.tcl, write_sdc of constraints/pdnp_func.sdc
 made_by.pdnp_shift.sdc := flow/abstract.tcl, write_sdc of constraints/pdnp_shift.sdc
 made_by.pdnp_SS.lib := flow/timing_model.tcl at SS, write_timing_model
 made_by.pdnp_FF.lib := flow/timing_model.tcl at FF, write_timing_model
-made_by.pdnp.v := make final, flow/final.tcl, write_verilog ($(FINAL_NAME).v)
-made_by.pdnp.spef := make final, flow/final.tcl, extract_parasitics ($(FINAL_NAME).spef)
+made_by.pdnp.v := $(FINAL_MADE_BY), write_verilog ($(FINAL_NAME).v)
+made_by.pdnp.spef := $(FINAL_MADE_BY), extract_parasitics ($(FINAL_NAME).spef)
 $(foreach scene,$(HANDOFF_SCENES),\
 	$(eval made_by.reports/timing_$(scene).txt := flow/handoff_timing.tcl, $(subst _, at ,$(scene)))\
 	$(eval made_by.reports/interfaces_$(scene).txt := flow/handoff_timing.tcl, $(subst _, at ,$(scene)))\
@@ -61,7 +63,8 @@ $(HR)/scan_chains.txt: $(FINAL).odb flow/handoff_scan.tcl signoff/checks/scan_ch
 	    > $(B)/logs/handoff_scan.log 2>&1 || { tail -5 $(B)/logs/handoff_scan.log; exit 1; }
 
 # The hand-off SDCs must stand alone, with no file sourced and no path into an installation.
-manifest_arguments = --folder $(H) --database $(FINAL).odb $(foreach suffix,def v spef gds,--companion $(FINAL).$(suffix)) \
+manifest_arguments = --target '$(HANDOFF_TARGET)' --folder $(H) --database $(FINAL).odb \
+	$(foreach suffix,def v spef gds,--companion $(FINAL).$(suffix)) \
 	$(foreach file,$(1),--entry '$(file)=$(made_by.$(file))')
 
 $(H)/MANIFEST.txt: $(addprefix $(H)/,$(HANDOFF_VIEWS) $(HANDOFF_REPORTS)) flow/handoff_manifest.py flow/standalone_sdc.py

@@ -26,6 +26,7 @@ def commit():
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--target", default="make handoff", help="the make target that builds the hand-off")
     parser.add_argument("--folder", required=True)
     parser.add_argument("--database", required=True, help="the final database")
     parser.add_argument("--companion", action="append", default=[], help="a file written with the database")
@@ -63,7 +64,8 @@ def main():
         return 1
 
     lines = ["Hand-off of pdnp", "",
-             "Made by make handoff at commit %s, from the final database and the files written with it:" % revision, ""]
+             "Made by %s at commit %s, from the final database and the files written with it:"
+             % (arguments.target, revision), ""]
     width = max(len(os.path.basename(path)) for path in [arguments.database] + arguments.companion)
     for path in [arguments.database] + arguments.companion:
         lines.append("  %-*s %12d  %s" % (width, os.path.basename(path), os.path.getsize(path), digest(path)))

@@ -3,14 +3,17 @@
 # hold at the next level.
 set corners $::env(FLOW_CORNER)
 source flow/settings.tcl
-read_db $build/11_final.odb
-read_spef $build/11_final.spef
+set database $::env(HANDOFF_DATABASE)
+if {![file exists $database]} { error "no database $database" }
+read_db $database
+read_spef [file rootname $database].spef
+set handoff $::env(HANDOFF_VIEWS)
 
 # The port driver would be counted into every arc of the view, so the constraints are read without it.
 set source [open $constraints]
 set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell\s}]
 close $source
-set undriven $build/undriven_func.sdc
+set undriven [file dirname $handoff]/undriven_func.sdc
 set file [open $undriven w]
 puts $file [join $lines \n]
 close $file
@@ -20,6 +23,5 @@ read_sdc $undriven
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-set handoff $build/handoff
 file mkdir $handoff
 write_timing_model -library_name pdnp_$corners -cell_name pdnp $handoff/pdnp_$corners.lib
