@@ -11,7 +11,10 @@ CHECK_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_CELLS = tb/cells/ICGx2_ASAP7_75t_R.sv
 BENCH_MACROS = tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv
+BENCH = tb/pdnp_tb.sv
+SYNTH_NETLIST = $(FLOW_NETLIST)
 LAYOUT_NETLIST = $(CHECKS)/netlist/pdnp.v
+export CHECK_REPORTS = $(CHECKS)/reports
 BAD = tests/cases/checks
 
 CHECK_TARGETS = checks check-crossings check-clock-tree check-floorplan check-ir check-loop check-reset check-scan \
@@ -54,10 +57,10 @@ check-clock-tree-SS check-clock-tree-FF: check-clock-tree-%:
 
 # static IR drop at FF, beside the sign-off's at SS, with the activity of the workload run on the layout netlist
 ACTIVITY = $(CHECKS)/activity/workload.saif
-$(ACTIVITY): $(CHECK_DATABASE) tb/pdnp_tb.sv $(BENCH_MACROS) | check-simulator $(CHECKS)/models/models.f
+$(ACTIVITY): $(CHECK_DATABASE) $(BENCH) $(BENCH_MACROS) | check-simulator $(CHECKS)/models/models.f
 	@$(MAKE) --no-print-directory check-netlist
 	@mkdir -p $(@D)
-	@{ cat $(CHECKS)/models/models.f; printf '%s\n' $(BENCH_MACROS) $(LAYOUT_NETLIST) tb/pdnp_tb.sv; } > $(@D)/files.f
+	@{ cat $(CHECKS)/models/models.f; printf '%s\n' $(BENCH_MACROS) $(LAYOUT_NETLIST) $(BENCH); } > $(@D)/files.f
 	@$(call simulate_activity,$(@D)/files.f,pdnp_tb,$@.new,pdnp_tb.dut) +test=workload > $(@D)/workload.log 2>&1; \
 	    tail -1 $(@D)/workload.log | grep -q '^BENCH PASS' || { tail -5 $(@D)/workload.log; exit 1; }
 	@mv $@.new $@
@@ -106,7 +109,7 @@ check-reset: check-reset-synth check-reset-layout
 
 check-reset-synth: check-simulator $(CHECKS)/models/models.f
 	@mkdir -p $(CHECKS)/reset
-	@{ cat $(CHECKS)/models/models.f; printf '%s\n' $(BENCH_MACROS) $(FLOW_NETLIST) signoff/checks/reset_tb.sv; } \
+	@{ cat $(CHECKS)/models/models.f; printf '%s\n' $(BENCH_MACROS) $(SYNTH_NETLIST) signoff/checks/reset_tb.sv; } \
 	    > $(CHECKS)/reset/synth.f
 	$(call check_run,reset_synth,$(call simulate_netlist,$(CHECKS)/reset/synth.f,reset_tb),$(RESET_FIGURES))
 
@@ -146,7 +149,7 @@ check-scripts-fail: check-simulator $(CHECKS)/models/models.f check-netlist $(AC
 	    > $(CHECKS)/bad/loop.f
 	$(call check_fails,loop_delayed_active_copy,$(call simulate,$(CHECKS)/bad/loop.f,loop_tb),FAIL adaptation loop)
 	@for case in free_half_clock open_llr_valid; do \
-	    sed -f $(BAD)/$$case.sed $(FLOW_NETLIST) > $(CHECKS)/bad/$$case.v; \
+	    sed -f $(BAD)/$$case.sed $(SYNTH_NETLIST) > $(CHECKS)/bad/$$case.v; \
 	    { cat $(CHECKS)/models/models.f; printf '%s\n' $(BENCH_MACROS) $(CHECKS)/bad/$$case.v signoff/checks/reset_tb.sv; } \
 	        > $(CHECKS)/bad/$$case.f; \
 	done

@@ -31,7 +31,7 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 # fed over the M9 straps, which are the block's supply pins
 # The drop is found once without activity and once with the workload's activity from a
 # simulation of the same netlist, which is the figure that the limit applies to.
-set reports build/checks/reports
+set reports [expr {[info exists ::env(CHECK_REPORTS)] ? $::env(CHECK_REPORTS) : "build/checks/reports"}]
 file mkdir $reports
 set tag [string tolower $corner]
 set activity $::env(CHECK_ACTIVITY)
