@@ -1,23 +1,28 @@
 ABSTRACT_VIEWS ?= $(B)/handoff
-ABSTRACT_DATABASE ?= $(B)/11_final.odb
-ABSTRACT_SPEF ?= $(B)/11_final.spef
-ABSTRACT_DEF ?= $(B)/11_final.def
+ABSTRACT_DATABASE ?= $(FINAL).odb
+ABSTRACT_SPEF ?= $(FINAL).spef
+ABSTRACT_DEF ?= $(FINAL).def
+# the hand-off of an earlier release, whose pins a later one must keep
+ABSTRACT_REFERENCE ?=
 ABSTRACT_TOLERANCE ?= 2.0
 ABSTRACT := $(CHECKS)/abstract
 TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 ABSTRACT_TARGETS = check-abstract check-abstract-ports check-abstract-pins check-abstract-arcs check-abstract-arcs-SS \
-                   check-abstract-arcs-FF check-abstract-parent check-abstract-fail
+                   check-abstract-arcs-FF check-abstract-parent check-abstract-fail check-abstract-unchanged \
+                   check-abstract-unchanged-fail
 .PHONY: $(ABSTRACT_TARGETS)
 $(ABSTRACT_TARGETS): THREADS = $(CHECK_THREADS)
 
-check-abstract: check-abstract-ports check-abstract-pins check-abstract-arcs check-abstract-parent
+check-abstract: check-abstract-ports check-abstract-pins check-abstract-arcs check-abstract-parent \
+                $(if $(ABSTRACT_REFERENCE),check-abstract-unchanged)
 check-abstract-arcs: check-abstract-arcs-SS check-abstract-arcs-FF
 
 PIN_FIGURES = abstract_pins_off_layer abstract_pins_off_edge abstract_pins_off_track abstract_pins_off_grid \
               abstract_pins_outside_middle_third abstract_bus_bits_apart abstract_power_pin_faults abstract_obstruction_gaps \
               abstract_pins_covered
 PARENT_FIGURES = parent_nets parent_router_violations parent_nets_unrouted parent_wiring_faults
+UNCHANGED_FIGURES = abstract_outline_changed abstract_pins_unmatched abstract_pins_moved
 
 abstract_ports = python3 signoff/checks/abstract.py ports --handoff $(1) --interface $(or $(2),doc/interface.rst)
 abstract_pins = python3 signoff/checks/abstract.py pins --handoff $(1) --tech-lef $(TECH_LEF) --tracks-def $(ABSTRACT_DEF)
@@ -30,6 +35,7 @@ abstract_arcs = mkdir -p $(3) && CHECK_CORNER=$(2) CHECK_DATABASE=$(ABSTRACT_DAT
 abstract_parent = python3 signoff/checks/parent_netlist.py --lef $(1)/pdnp.lef --output $(2)/pdnp_pair.v && \
     CHECK_PARENT_NETLIST=$(2)/pdnp_pair.v CHECK_BLOCK_LEF=$(1)/pdnp.lef CHECK_PARENT_DIR=$(2) \
     $(LAYOUT) -log $(2)/route.log signoff/checks/parent_route.tcl
+abstract_unchanged = python3 signoff/checks/abstract.py unchanged --handoff $(1) --reference '$(2)'
 
 check-abstract-ports:
 	$(call check_run,abstract_ports,$(call abstract_ports,$(ABSTRACT_VIEWS)),abstract_port_mismatches abstract_ports_unconstrained)
@@ -43,6 +49,9 @@ check-abstract-arcs-SS check-abstract-arcs-FF: check-abstract-arcs-%:
 
 check-abstract-parent:
 	$(call check_run,abstract_parent,$(call abstract_parent,$(ABSTRACT_VIEWS),$(ABSTRACT)/parent),$(PARENT_FIGURES))
+
+check-abstract-unchanged:
+	$(call check_run,abstract_unchanged,$(call abstract_unchanged,$(ABSTRACT_VIEWS),$(ABSTRACT_REFERENCE)),$(UNCHANGED_FIGURES))
 
 # bad views, each a copy of the hand-off with one file changed or left out
 BAD_VIEWS = $(ABSTRACT)/bad
@@ -74,3 +83,9 @@ check-abstract-fail:
 	@$(call bad_views,wr_in_buried,pdnp.lef)
 	@awk -f $(BAD)/wr_in_buried.awk $(ABSTRACT_VIEWS)/pdnp.lef > $(BAD_VIEWS)/wr_in_buried/pdnp.lef
 	$(call check_fails,abstract_wr_in_buried,$(call abstract_parent,$(BAD_VIEWS)/wr_in_buried,$(BAD_VIEWS)/wr_in_buried),FAIL .*router violations)
+
+# a pin moved against the reference, which a later release must not do
+check-abstract-unchanged-fail:
+	@$(call bad_views,llr_valid_moved,pdnp.lef)
+	@awk -f $(BAD)/llr_valid_moved.awk $(ABSTRACT_VIEWS)/pdnp.lef > $(BAD_VIEWS)/llr_valid_moved/pdnp.lef
+	$(call check_fails,abstract_llr_valid_moved,$(call abstract_unchanged,$(BAD_VIEWS)/llr_valid_moved,$(ABSTRACT_REFERENCE)),FAIL llr_valid moved)

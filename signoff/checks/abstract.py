@@ -631,12 +631,49 @@ def check_pins(args):
     return 1 if any(faults.values()) else 0
 
 
+def check_unchanged(args):
+    size, pins, _ = read_block_lef(os.path.join(args.handoff, "pdnp.lef"))
+    reference_size, reference_pins, _ = read_block_lef(os.path.join(args.reference, "pdnp.lef"))
+    faults = {key: [] for key in ("outline", "unmatched", "moved")}
+    if size != reference_size:
+        faults["outline"].append("the block is %s by %s um, the reference %s by %s um" % (size + reference_size))
+    for name in sorted(set(pins) | set(reference_pins)):
+        if name not in reference_pins:
+            faults["unmatched"].append("%s is not a pin of the reference" % name)
+            continue
+        if name not in pins:
+            faults["unmatched"].append("%s of the reference has no pin" % name)
+            continue
+        data, reference = pins[name], reference_pins[name]
+        if (data["direction"], data["use"]) != (reference["direction"], reference["use"]):
+            faults["unmatched"].append("%s is %s %s, in the reference %s %s"
+                                       % (name, data["direction"], data["use"], reference["direction"], reference["use"]))
+        if sorted(data["shapes"]) != sorted(reference["shapes"]):
+            faults["moved"].append("%s moved: %s, in the reference %s"
+                                   % (name, _shapes(data["shapes"]), _shapes(reference["shapes"])))
+
+    for key, lines in faults.items():
+        for line in lines:
+            print("FAIL %s" % line)
+    print("CHECK %d pins of %s compared with %d of %s"
+          % (len(pins), os.path.join(args.handoff, "pdnp.lef"), len(reference_pins),
+             os.path.join(args.reference, "pdnp.lef")))
+    print("FIGURE abstract_outline_changed %d" % len(faults["outline"]))
+    print("FIGURE abstract_pins_unmatched %d" % len(faults["unmatched"]))
+    print("FIGURE abstract_pins_moved %d" % len(faults["moved"]))
+    return 1 if any(faults.values()) else 0
+
+
 def _rect(rect):
     return "(%s %s) (%s %s)" % rect
 
 
 def _values(values):
     return "/".join(str(value) for value in sorted(values))
+
+
+def _shapes(shapes):
+    return ", ".join("%s %s" % (layer, _rect(rect)) for layer, rect in sorted(shapes))
 
 
 # timing arcs
@@ -771,7 +808,7 @@ def check_arcs(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("part", choices=("ports", "pins", "arcs"))
+    parser.add_argument("part", choices=("ports", "pins", "arcs", "unchanged"))
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--integration", default="doc/integration.rst")
@@ -782,6 +819,7 @@ def main():
     parser.add_argument("--corner")
     parser.add_argument("--timing")
     parser.add_argument("--tolerance", type=float, default=1.0)
+    parser.add_argument("--reference", help="the hand-off folder of an earlier release")
     args = parser.parse_args()
     if not os.path.isdir(args.handoff):
         print("FAIL the hand-off folder %s is missing" % args.handoff)
@@ -793,6 +831,10 @@ def main():
             if not args.tech_lef or not args.tracks_def:
                 raise Failure("pins needs --tech-lef and --tracks-def")
             return check_pins(args)
+        if args.part == "unchanged":
+            if not args.reference or not os.path.isdir(args.reference):
+                raise Failure("unchanged needs --reference with a hand-off folder, given '%s'" % args.reference)
+            return check_unchanged(args)
         if not args.corner or not args.timing:
             raise Failure("arcs needs --corner and --timing")
         return check_arcs(args)
