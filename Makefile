@@ -172,3 +172,4 @@ include signoff/checks/checks.mk
 include flow/handoff.mk
 
 include eco/llr_limit/eco.mk
+include eco/llr_limit/checks.mk
