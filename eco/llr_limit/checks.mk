@@ -25,3 +25,7 @@ eco-handoff: eco-copy
 # comparison of the pins with release 1.0 is new.
 eco-check-scripts-fail: eco-copy
 	$(MAKE) --no-print-directory $(ECO_VARIABLES) check-abstract-unchanged-fail
+
+# one check on the ECO, such as make eco-check-loop
+eco-check-%: eco-copy
+	$(MAKE) --no-print-directory $(ECO_VARIABLES) check-$*
