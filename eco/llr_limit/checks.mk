@@ -1,7 +1,7 @@
 # the project's checks and the hand-off of release 1.0, run on the ECO's layout
 ECO_FINAL := $(ECO_FLOW)/15_eco_final
 ECO_CHECKS := $(EB)/checks
-ECO_MADE_BY := the ECO stage of eco/llr_limit/eco.mk
+ECO_MADE_BY := make eco-final, eco/llr_limit/final.tcl
 
 .PHONY: eco-checks eco-handoff eco-check-scripts-fail
 
