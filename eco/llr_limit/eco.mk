@@ -87,3 +87,11 @@ $(ECO_FLOW)/15_eco_final.gds: $(B)/digest/eco_gds
 $(ECO_FLOW)/15_eco_final.png: $(B)/digest/eco_picture
 	$(STREAM) flow/picture.py -rd platform=$(PLATFORM) -rd design=pdnp -rd source=$(ECO_FLOW)/15_eco_final.def \
 		-rd lefs="$(STREAM_LEFS)" -rd target=$@ -rd width=1200 > $(ECO_FLOW)/logs/picture.log 2>&1
+
+# the swept gates in the frozen exceptions of the sign-off configuration
+.PHONY: eco-frozen-list eco-frozen-check
+eco-frozen-list: $(ECO_FLOW)/12_eco_insert.odb
+	python3 eco/$(ECO_NAME)/frozen_list.py $(ECO_FLOW)/swept.txt signoff/pdnp_$(ECO_NAME).toml
+
+eco-frozen-check: $(ECO_FLOW)/12_eco_insert.odb
+	python3 eco/$(ECO_NAME)/frozen_list.py --check $(ECO_FLOW)/swept.txt signoff/pdnp_$(ECO_NAME).toml

@@ -16,7 +16,8 @@ foreach inst [$block getInsts] {
 }
 set start_cells 0
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    set status($inst) [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
     incr start_cells
 }
 puts "eco insert: $fillers fillers removed, $start_cells start cells locked"
@@ -113,6 +114,7 @@ proc output_used {inst} {
 }
 set swept 0
 set swept_nets 0
+set swept_names {}
 while {[llength $dead_nets]} {
     set net [lindex $dead_nets 0]
     set dead_nets [lrange $dead_nets 1 end]
@@ -137,6 +139,7 @@ while {[llength $dead_nets]} {
         if {$pin_net eq "NULL" || [$pin_net isSpecial]} continue
         if {[$iterm isInputSignal]} { lappend inputs $pin_net } else { lappend outputs $pin_net }
     }
+    lappend swept_names [$inst getName]
     odb::dbInst_destroy $inst
     incr swept
     foreach output $outputs {
@@ -147,6 +150,9 @@ while {[llength $dead_nets]} {
     }
     lappend dead_nets {*}$inputs
 }
+set file [open $build/swept.txt w]
+puts $file [join [lsort $swept_names] \n]
+close $file
 puts "eco insert: [llength $eco_gates] gates and [llength $new_flops] flops added, $swept dead gates and $swept_nets nets removed"
 
 # clock domain of a flop, behind the buffers of its tree
@@ -276,7 +282,7 @@ puts "eco insert: scan run of [llength $new_flops] flops between [$previous getN
 # legal sites for the new cells alone
 detailed_placement
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+    if {[info exists status($inst)]} { $inst setPlacementStatus $status($inst) }
 }
 check_placement -verbose
 

@@ -40,10 +40,15 @@ set_dont_touch [get_nets $held_nets]
 set_dont_touch [get_cells $held_cells]
 puts "eco repair: [dict size $touched] nets free, [llength $held_nets] nets and [llength $held_cells] cells held"
 
-# cells as routed
+# cells as routed; every start cell, taps included, is locked through repair and legalization,
+# since repair_design otherwise legalizes the taps beside a new buffer
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set name [$inst getName]
+    dict set before $name [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[string match eco_llr_limit_* $name] || [string match {u_llr_limit\\/*} $name]} continue
+    set status($inst) [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
 }
 
 # The limit nets cross the die from the register file, so they are buffered for slew and load
@@ -54,20 +59,9 @@ repair_design
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin 0
 
-# new and resized cells placed, the rest held where they are routed
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master x y
-        if {$master eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-}
+# new and resized cells placed
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
-}
+foreach inst [array names status] { $inst setPlacementStatus $status($inst) }
 check_placement -verbose
 
 # wires of every net on a new, resized or moved cell routed again
