@@ -86,6 +86,22 @@ def read_netlist(path):
     return ports, instances
 
 
+def layout_instances(path):
+    """Names of the components of a DEF, with the escapes of the database taken out."""
+    names = set()
+    inside = False
+    for line in open(path):
+        if line.startswith("COMPONENTS "):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside and line.startswith("    - "):
+            names.add(line.split()[1].replace("\\", ""))
+    if not names:
+        raise Failure("%s has no components" % path)
+    return names
+
+
 def cell_kind(cell):
     match = CELL_BASE.match(cell)
     return match.group(1) if match else cell
@@ -287,8 +303,7 @@ def write_tcl(path, new, changed, points, registers, gates, sources, directions)
             if "port" in source:
                 return "port " + tcl_word(source["port"])
             if "instance" in source:
-                loads = " ".join("%s %s" % (odb_name(inst), pin) for inst, pin in source["loads"])
-                return "pin %s %s {%s}" % (odb_name(source["instance"]), source["pin"], loads)
+                return "pin %s %s" % (odb_name(source["instance"]), source["pin"])
             return "constant " + source["constant"]
         if net.startswith("1'"):
             return "constant " + net[-1]
@@ -340,6 +355,7 @@ def main():
     parser.add_argument("--old", required=True)
     parser.add_argument("--new", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--layout", required=True, help="DEF of the layout that the ECO starts from")
     parser.add_argument("--changed", required=True, help="endpoints whose function differs, one a line")
     parser.add_argument("--patch", required=True, help="JSON file of the logic to add")
     parser.add_argument("--tcl", required=True, help="the same as Tcl lists for the layout script")
@@ -352,9 +368,18 @@ def main():
         print("FAIL %s" % failure)
         return 1
 
-    # nets of the old netlist by signature, driven nets first
+    # Nets of the old netlist by signature. Only a net whose driver the layout still holds can be
+    # reused.
+    placed = layout_instances(args.layout)
     old_by_signature = {}
     for net in list(old.driver) + [port for port, direction in old.ports.items() if direction == "input"]:
+        if net in old.driver and old.driver[net][0] not in placed:
+            continue
+        # The layout's repair rebuffers with inverters, which can leave a gate of the old netlist with
+        # its input inverted and its loads moved to a new tree, so only the outputs of registers,
+        # macros and clock gates, and the ports, name the same signal in the layout as in the netlist.
+        if net in old.driver and not old.is_boundary(old.driver[net][0]):
+            continue
         old_by_signature.setdefault(old.signature(net), net)
 
     old_points = old.endpoints()
@@ -425,9 +450,8 @@ def main():
             sources[net] = {"port": old_net}
         elif old_net in old.driver:
             # load pins carry the same signal where the layout's repair replaced the driver
-            loads = [load for load in old.loads.get(old_net, []) if not old.is_boundary(load[0]) or old.is_register(load[0])]
             sources[net] = {"instance": old.driver[old_net][0], "pin": old.driver[old_net][1],
-                            "cell": old.instances[old.driver[old_net][0]][0], "loads": sorted(loads)[:6]}
+                            "cell": old.instances[old.driver[old_net][0]][0]}
         else:
             sources[net] = {"constant": old_net}
 

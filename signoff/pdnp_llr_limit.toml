@@ -14,7 +14,15 @@ except = [
   "u_llr_limit*",
   # gates of the old cones that the insertion stage swept, written by eco/llr_limit/frozen_list.py
   "_085907_",
+  "_085908_",
+  "_085909_",
   "_085910_",
+  "_085911_",
+  "_085912_",
+  "_085913_",
+  "_085914_",
+  "_085915_",
+  "_086063_",
   "_086064_",
   "_086065_",
   "_086066_",
@@ -34,12 +42,66 @@ except = [
   "_086082_",
   "_086083_",
   "_086084_",
+  "_087506_",
+  "_087568_",
+  "_088106_",
+  "_088107_",
+  "_088108_",
+  "_088109_",
+  "_088110_",
   "_088111_",
+  "_088112_",
+  "_088113_",
+  "_088114_",
+  "_088115_",
+  "_088116_",
+  "_088117_",
+  "_088118_",
   "_088119_",
+  "_088120_",
   "_088121_",
   "_088122_",
+  "_088123_",
+  "_088124_",
+  "_088125_",
   "_088126_",
+  "_088127_",
+  "_088128_",
+  "_088129_",
+  "_088130_",
+  "_088131_",
+  "_088132_",
+  "_088133_",
+  "_088134_",
+  "_088135_",
+  "_088136_",
+  "_088137_",
+  "_088138_",
+  "_088139_",
+  "_088140_",
+  "_088141_",
   "_088142_",
+  "_088143_",
+  "_088144_",
+  "_088145_",
+  "_088146_",
+  "_088147_",
+  "_088148_",
+  "_088149_",
+  "_088150_",
+  "_088151_",
+  "_088152_",
+  "_088153_",
+  "_088154_",
+  "_088155_",
+  "_088156_",
+  "_089375_",
+  "_089376_",
+  "_089377_",
+  "_089378_",
+  "_089379_",
+  "_089380_",
+  "_089381_",
   "_089595_",
   "_089596_",
   "_089597_",
@@ -59,9 +121,18 @@ except = [
   "_089611_",
   "_089612_",
   "_089613_",
+  "_090342_",
+  "_090346_",
+  "_097075_",
+  "_097076_",
   "_097077_",
+  "_097078_",
   "_097079_",
+  "_097080_",
+  "_097081_",
   "_097082_",
+  "_097083_",
+  "_097084_",
   "_097099_",
   "_097100_",
   "_097101_",
@@ -73,6 +144,7 @@ except = [
   "_099024_",
   "_099025_",
   "_099026_",
+  "_100736_",
   "_107096_",
   "_107097_",
   "_107098_",
@@ -82,6 +154,8 @@ except = [
   "_107102_",
   "_107103_",
   "_110357_",
+  "_110700_",
+  "_110701_",
   "_110702_",
   "_110703_",
   "_110704_",
@@ -240,6 +314,8 @@ except = [
   "_141514_",
   "_141515_",
   "_141516_",
+  "rebuffer2091",
+  "rebuffer2094",
   "rebuffer2413",
   "rebuffer2705",
   "rebuffer2766",
@@ -372,11 +448,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 460
+max = 580
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1400
+max = 1550
 
 # the project's own checks on the ECO's layout, each on its bad input from tests/cases/checks
 [[fault]]

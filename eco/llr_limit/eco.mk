@@ -40,8 +40,8 @@ include tools/eco.mk
 ECO_LEFS = $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 
-$(ECO_FLOW)/cones.tcl: $(FLOW_NETLIST) $(ECO_NETLIST) $(ECO_FLOW)/changed.txt flow/eco_cones.py
-	python3 flow/eco_cones.py --old $(FLOW_NETLIST) --new $(ECO_NETLIST) --lef $(ECO_LEFS) \
+$(ECO_FLOW)/cones.tcl: $(FLOW_NETLIST) $(ECO_NETLIST) $(ECO_FLOW)/changed.txt flow/eco_cones.py $(B)/11_final.def
+	python3 flow/eco_cones.py --old $(FLOW_NETLIST) --new $(ECO_NETLIST) --lef $(ECO_LEFS) --layout $(B)/11_final.def \
 	    --changed $(ECO_FLOW)/changed.txt --patch $(ECO_FLOW)/cones.json --tcl $@.new > $(ECO_FLOW)/reports/cones.txt
 	mv $@.new $@
 

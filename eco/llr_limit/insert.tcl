@@ -34,18 +34,10 @@ proc eco_net {word} {
         }
         pin {
             set inst [$block findInst $name]
-            if {$inst ne "NULL"} {
-                set net [[$inst findITerm $pin] getNet]
-                if {$net ne "NULL"} { return $net }
-            }
-            # the driver went in repair, so a load pin of the same signal serves
-            foreach {load load_pin} [lindex $word 3] {
-                set inst [$block findInst $load]
-                if {$inst eq "NULL"} continue
-                set net [[$inst findITerm $load_pin] getNet]
-                if {$net ne "NULL"} { return $net }
-            }
-            error "eco insert: the layout has neither $name/$pin nor a load of it"
+            if {$inst eq "NULL"} { error "eco insert: the layout has no instance $name" }
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL"} { error "eco insert: $name/$pin has no net in the layout" }
+            return $net
         }
         port {
             set bterm [$block findBTerm $name]
@@ -210,7 +202,11 @@ for {set round 0} {$round < 20} {incr round} {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial]} continue
             set others [$net getITerms]
-            if {[llength $others] > 24} continue
+            # a net of many pins pulls only through its driver
+            if {[llength $others] > 24} {
+                set driver [$net getFirstOutput]
+                set others [expr {$driver eq "NULL" ? {} : [list $driver]}]
+            }
             foreach other $others {
                 set neighbour [$other getInst]
                 if {$neighbour eq $inst} continue

@@ -52,12 +52,13 @@ foreach inst [$block getInsts] {
 }
 
 # The limit nets cross the die from the register file, so they are buffered for slew and load
-# before timing repair. Hold is padded as in the 1.0 post-route stage.
+# before timing repair. Hold is padded as in the 1.0 post-route stage, and setup by 20 ps, since the
+# copied LLR cone runs 15 gates deep and only its own cells can be sized.
 set hold_margin 12
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 20
 
 # new and resized cells placed
 detailed_placement
