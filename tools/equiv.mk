@@ -22,15 +22,18 @@ equiv: $(EQUIV_DATABASE) $(EQUIV_NETLIST)
 	NETLIST_DB=$(EQUIV_DATABASE) NETLIST_OUT=$(EQUIV_DIR)/in/layout.v $(LAYOUT) tools/write_netlist.tcl > $(EQUIV_DIR)/out/netlist.log 2>&1
 	python3 tools/strip_outputs.py $(EQUIV_DIR)/in/layout.v $(EQUIV_DIR)/in/net.v pdnp scan_out
 	cp -r $(dir $(EQUIV_NETLIST))stages $(EQUIV_DIR)/in/stages
-	python3 tools/equiv_job.py $(EQUIV_DIR)/job.yaml $(EQUIV_LIBS)
+	$(if $(EQUIV_RELEASE_STAGES),cp -r $(EQUIV_RELEASE_STAGES) $(EQUIV_DIR)/in/stages_release)
+	python3 tools/equiv_job.py $(EQUIV_DIR)/job.yaml $(EQUIV_LIBS) $(if $(EQUIV_RELEASE_STAGES),--hints in/stages in/stages_release)
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > out/eqcheck.txt 2>&1 || { tail -5 out/eqcheck.txt; exit 1; }
 	tail -1 $(EQUIV_DIR)/out/eqcheck.txt
 
-# the final netlist of the ECO against the patched RTL, with the hints of the ECO's synthesis
+# the final netlist of the ECO against the patched RTL, with the hints of the ECO's synthesis for the
+# copied cones and those of the 1.0 synthesis for the rest of the layout
 # The ECO's names come from eco/llr_limit, which is read after this file, so they are taken in the recipe.
 eco-equiv-final: eco-copy
 	@test -d $(ECO_FLOW) || { echo "FAIL no ECO flow folder $(ECO_FLOW)"; exit 1; }
 	$(MAKE) --no-print-directory equiv EQUIV_DATABASE=$(ECO_FINAL).odb EQUIV_NETLIST=$(ECO_NETLIST) \
-	    EQUIV_RTL='$(ECO_RTL)' EQUIV_DIR=$(realpath $(ECO_FLOW))/equiv_final
+	    EQUIV_RTL='$(ECO_RTL)' EQUIV_DIR=$(realpath $(ECO_FLOW))/equiv_final \
+	    EQUIV_RELEASE_STAGES=$(dir $(FLOW_NETLIST))stages
 
 include tools/equiv_mutant.mk

@@ -6,7 +6,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("job")
 parser.add_argument("libraries", nargs="*")
 parser.add_argument("--netlists", action="store_true", help="in/ref.v is a netlist, not the RTL reference")
-parser.add_argument("--hints", default="in/stages")
+parser.add_argument("--hints", nargs="+", default=["in/stages"])
 parser.add_argument("--budget", type=int, default=1200, help="wall time limit in seconds")
 arguments = parser.parse_intermixed_args()
 if not arguments.libraries:
@@ -29,7 +29,7 @@ lines = [
     # several clocks: glitches and crossings are left to the crossing check
     "control_rule: off",
     "constants: {scan_en: 0}",
-    "hints: ['%s']" % arguments.hints,
+    "hints: [%s]" % ", ".join("'%s'" % hint for hint in arguments.hints),
     "budget_wall_s: %d" % arguments.budget,
     "threads: 4",
     "report_json: 'out/report.json'",
