@@ -2,9 +2,9 @@
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-signoff ci-audit ci-audit-cases ci-early ci-layout
+.PHONY: ci ci-model ci-signoff ci-audit ci-audit-cases ci-early ci-layout ci-eco ci-eco-model
 
-CI_STEPS = ci-model ci-signoff place ci-audit ci-audit-cases ci-layout ci-early equiv
+CI_STEPS = ci-model ci-signoff ci-eco-model ci-eco place ci-audit ci-audit-cases ci-layout ci-early equiv
 
 ci:
 	@passed=0; failed=0; \
@@ -20,6 +20,13 @@ ci-model:
 
 ci-signoff:
 	signoff run signoff/pdnp.toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci
+
+# release 1.1: the patched copy, its model and the same checks of its configuration
+ci-eco-model: eco-copy
+	python3 $(EB)/model/test_model.py
+
+ci-eco: eco-copy
+	signoff run signoff/pdnp_llr_limit.toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_llr_limit
 
 # constraints match, endpoints constrained, macros legal and supplies connected, in both modes
 UNMATCHED = STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0471
@@ -53,3 +60,12 @@ signoff: gds handoff final_picture path_classes
 	signoff run signoff/pdnp.toml -j $(THREADS) --out build/signoff/pdnp
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory equiv-final
+	$(MAKE) --no-print-directory signoff-llr-limit
+
+# release 1.1, the ECO on the routed 1.0 database
+.PHONY: signoff-llr-limit
+signoff-llr-limit: eco eco-handoff
+	$(MAKE) --no-print-directory eco-frozen-check
+	signoff run signoff/pdnp_llr_limit.toml -j $(THREADS) --out build/signoff/pdnp_llr_limit
+	$(MAKE) --no-print-directory eco-checks
+	$(MAKE) --no-print-directory eco-equiv-final
