@@ -1,18 +1,20 @@
 #!/usr/bin/env python3
 """The equivalence job that pairs the registers of two synthesized netlists, and the endpoints it finds changed."""
 import json
+import os
 import re
+import subprocess
 import sys
 
 
-def job(path, libraries):
+def job(path, libraries, golden="in/old.v", candidate="in/new.v", report="out/report.json"):
     if not libraries:
         sys.exit("eco_diff: no library given")
     quoted = ", ".join("'%s'" % library for library in libraries)
     lines = [
         "input_paths:",
-        "  - 'in/old.v'",
-        "  - 'in/new.v'",
+        "  - '%s'" % golden,
+        "  - '%s'" % candidate,
         "verilog_design1_top: 'pdnp'",
         "verilog_design2_top: 'pdnp'",
         "liberty_files: [%s]" % quoted,
@@ -26,7 +28,7 @@ def job(path, libraries):
         "max_reported_differences: 200",
         "budget_wall_s: 900",
         "threads: 4",
-        "report_json: 'out/report.json'",
+        "report_json: '%s'" % report,
         "log_file: 'out/eqcheck.log'",
     ]
     open(path, "w").write("\n".join(lines) + "\n")
@@ -94,17 +96,55 @@ def changed(report_path, exit_path):
         sys.exit("eco_diff: the checker ended with exit %d: %s" % (code, report.get("why")))
     comparison = report.get("comparison", {})
     differences = comparison.get("differences", [])
-    if not differences or comparison.get("differences_truncated"):
-        sys.exit("eco_diff: the report does not list every difference")
-    print(json.dumps(differences[0])[:300], file=sys.stderr)
+    if not differences:
+        sys.exit("eco_diff: the report lists no difference")
+    for point in points(differences):
+        print(point)
+
+
+def points(differences):
+    result = []
     for difference in differences:
         point = difference["candidate"]
         if point.endswith(":data"):
-            print(point[:-len(":data")] + "/D")
+            result.append(point[:-len(":data")] + "/D")
         elif point.startswith("port:") or ":" not in point:
-            print(point.split(":", 1)[-1])
+            result.append(point.split(":", 1)[-1])
         else:
             sys.exit("eco_diff: unread point %s" % point)
+    return result
+
+
+def settle(folder, changed_path, cones_command, libraries):
+    """The checker lists the differences of the two netlists in a search that can stop early, so the list is
+    completed: the old netlist with the new cones spliced in is proved equal to the new netlist, and each
+    difference that this proof still finds is added, until the proof passes."""
+    listed = [line.strip() for line in open(changed_path) if line.strip()]
+    job(os.path.join(folder, "proof.yaml"), libraries, "in/new_stripped.v", "in/splice.v", "out/proof.json")
+    subprocess.run(["python3", "tools/strip_outputs.py", os.path.join(folder, "in/new_full.v"),
+                    os.path.join(folder, "in/new_stripped.v"), "pdnp", "scan_out"], check=True)
+    for round_number in range(1, 7):
+        with open(changed_path, "w") as handle:
+            handle.write("".join(point + "\n" for point in sorted(set(listed))))
+        subprocess.run(cones_command + ["--changed", changed_path, "--splice", os.path.join(folder, "in/splice_full.v")],
+                       check=True, stdout=subprocess.DEVNULL)
+        subprocess.run(["python3", "tools/strip_outputs.py", os.path.join(folder, "in/splice_full.v"),
+                        os.path.join(folder, "in/splice.v"), "pdnp", "scan_out"], check=True)
+        with open(os.path.join(folder, "out/proof_%d.txt" % round_number), "w") as log:
+            code = subprocess.run(["eqcheck", "--config", "proof.yaml"], cwd=folder, stdout=log, stderr=log).returncode
+        report = json.load(open(os.path.join(folder, "out/proof.json")))
+        if code == 0:
+            print("eco_diff: round %d, the spliced netlist is proved equal to the new one with %d endpoints changed"
+                  % (round_number, len(set(listed))))
+            return
+        if code != 1:
+            sys.exit("eco_diff: the proof of round %d ended with exit %d: %s" % (round_number, code, report.get("why")))
+        found = set(points(report.get("comparison", {}).get("differences", []))) - set(listed)
+        if not found:
+            sys.exit("eco_diff: round %d differs at endpoints already listed: %s" % (round_number, report.get("why")))
+        print("eco_diff: round %d adds %s" % (round_number, " ".join(sorted(found))))
+        listed.extend(found)
+    sys.exit("eco_diff: the endpoint list did not settle in six rounds")
 
 
 if __name__ == "__main__":
@@ -112,6 +152,9 @@ if __name__ == "__main__":
         job(sys.argv[2], sys.argv[3:])
     elif sys.argv[1] == "cut":
         cut(*sys.argv[2:6])
+    elif sys.argv[1] == "settle":
+        separator = sys.argv.index("--")
+        settle(sys.argv[2], sys.argv[3], sys.argv[4:separator], sys.argv[separator + 1:])
     elif sys.argv[1] == "changed":
         changed(sys.argv[2], sys.argv[3])
     else:
