@@ -286,6 +286,58 @@ def write_cut(netlist, path, module="cut", extra_inputs=(), keep_outputs=None):
         handle.write("endmodule\n")
 
 
+def write_splice(old_path, old, patch, path):
+    """The old netlist with the new logic spliced in as the layout will receive it, for a proof."""
+    def net_of(net):
+        source = patch["reused_nets"].get(net)
+        if source is None:
+            return "eco_net_" + net.strip("_")
+        if "port" in source:
+            return source["port"]
+        if "instance" in source:
+            return old.instances[source["instance"]][1][source["pin"]]
+        raise Failure("splice: constant source for %s" % net)
+
+    changed = {}
+    for endpoint in patch["changed_endpoints"]:
+        if endpoint["kind"] != "new" and "/" in endpoint["point"]:
+            instance, pin = endpoint["point"].rsplit("/", 1)
+            changed.setdefault(instance, {})[pin] = net_of(endpoint["net"])
+    lines = []
+    current = None
+    for line in open(old_path).read().split("\n"):
+        match = INSTANCE.match(line)
+        if match and match.group(1) not in ("module", "wire", "input", "output"):
+            current = match.group(2).lstrip("\\")
+        if current in changed:
+            connection = CONNECTION.match(line)
+            if connection and connection.group(1) in changed[current]:
+                comma = "," if line.rstrip().endswith(",") else ""
+                line = "    .%s(%s)%s" % (connection.group(1), changed[current][connection.group(1)], comma)
+        if line.strip() == ");":
+            current = None
+        lines.append(line)
+    text = "\n".join(lines)
+    wires = set()
+    added = []
+    for prefix, entries in (("eco_", patch["gates"]), ("", patch["new_instances"])):
+        for name, entry in sorted(entries.items()):
+            pins = []
+            for pin, net in sorted(entry["pins"].items()):
+                if net is None:
+                    continue
+                mapped = net_of(net)
+                if mapped.startswith("eco_net_"):
+                    wires.add(mapped)
+                pins.append(".%s(%s)" % (pin, mapped))
+            added.append("  %s \\%s%s  (%s);" % (entry["cell"], prefix, name, ", ".join(pins)))
+    end = text.rindex("endmodule")
+    text = text[:end] + "\n".join(added) + "\n" + text[end:]
+    first_wire = text.index("  wire ")
+    text = text[:first_wire] + "".join("  wire %s;\n" % wire for wire in sorted(wires)) + text[first_wire:]
+    open(path, "w").write(text)
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -359,6 +411,7 @@ def main():
     parser.add_argument("--changed", required=True, help="endpoints whose function differs, one a line")
     parser.add_argument("--patch", required=True, help="JSON file of the logic to add")
     parser.add_argument("--tcl", required=True, help="the same as Tcl lists for the layout script")
+    parser.add_argument("--splice", help="the old netlist with the new logic, for a proof")
     args = parser.parse_args()
     try:
         directions = read_directions(args.lef)
@@ -469,6 +522,8 @@ def main():
     with open(args.patch, "w") as handle:
         json.dump(patch, handle, indent=1, sort_keys=True)
     write_tcl(args.tcl, new, changed, new_points, new_instances, gates, sources, directions)
+    if args.splice:
+        write_splice(args.old, old, patch, args.splice)
     kinds = collections.Counter(cell_kind(cell) for cell, _ in gates.values())
     print("ECO endpoints changed: %d (%d new), removed: %d" % (len(changed), sum(1 for _, k in changed if k == "new"),
                                                               len(removed)))
