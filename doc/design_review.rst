@@ -120,3 +120,63 @@ Second review
      - Frames are separated by a low cycle of ``ring_in_valid``, a node starts a frame only after one, and short frames
        are discarded.
      - bench runs ring (short frame) and resets (``rst_ring_n`` in mid-frame)
+
+Review of release 1.1
+---------------------
+
+The LLR limit of release 1.1 is a functional ECO on the routed 1.0 layout. Its plan was reviewed in the same way
+before any script was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Hold and setup were repaired after the last incremental route. A new flop stitched beside an existing one makes
+       a scan join straight from QN to SI, the worst hold class at FF in 1.0, so a hold buffer would be added after
+       the last route and never legalized or routed.
+     - high
+     - The repair stage works on extracted wires, legalizes its cells, takes up the wires of every touched net and
+       routes them again. The final stage then fills, extracts and times.
+     - sign-off routing, placement, LVS and hold at FF on the ECO layout (``runs/eco_llr_limit1.rst``)
+   * - E2
+     - The limit nets run from the register file in the west column to the LLR registers at the east edge, about
+       165 um and 25 to 32 fF. The copied cone has no buffers, and an x1 flop output exceeds the 320 ps slew limit at
+       that load at SS.
+     - high
+     - ``repair_design`` on the new and touched nets before timing repair. It buffered two nets for slew and one for
+       capacitance.
+     - sign-off electrical check on the ECO layout
+   * - E3
+     - ``11_final`` holds a filler in every free site, so with every start cell locked the first new gate cannot be
+       legalized.
+     - medium
+     - The insertion stage removes the fillers first and locks the other cells. The final stage fills every free site
+       again.
+     - the ECO's insertion log; sign-off placement
+   * - E4
+     - A bound on ``cells_added`` and ``nets_rerouted`` taken from the synthesized cone alone is exceeded by repair
+       buffers, scan and clock leaf nets, swept gates and the neighbours that the router moves.
+     - medium
+     - ``cells_added`` is bounded by cone, new flops and a repair allowance, ``nets_rerouted`` by an estimate that
+       counts those nets. ``cells_moved`` stays 0.
+     - goals of ``signoff/pdnp_llr_limit.toml`` in its sign-off run
+   * - E5
+     - A clk_sym copy of the limit beside the soft-output unit keeps the long west-to-east leg on a one-cycle clk_qtr
+       to clk_sym path.
+     - medium
+     - LLR_LIMIT is a clk_qtr register placed beside the LLR output registers, so the long legs are clk_qtr to clk_qtr
+       with 4 ns and only a local hop reaches clk_sym.
+     - sign-off setup at SS of the new paths; crossing arrival pairs at SS and FF (``make eco-checks``)
+
+Two faults were found while the ECO was built, and are fixed in its scripts. Repair with every start cell merely
+excluded from sizing still legalized 101 taps beside its buffers, so the start cells are locked through repair. The
+first cone copy reused inner nets of the 1.0 netlist, but the 1.0 repair had rebuffered some of their gates with
+inverters, so one reused net carried another signal in the layout and a COEF read returned 0x60 for 0x74 on the final
+netlist. The cones are now copied down to register, macro and port outputs, and an equivalence check of the final
+netlist against the patched netlist, registers paired, showed the fix.

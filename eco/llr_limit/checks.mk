@@ -7,7 +7,7 @@ ECO_MADE_BY := make eco-final, eco/llr_limit/final.tcl
 
 # The floorplan is that of release 1.0, which the ECO keeps, so the starting utilization is read from
 # its scan-inserted netlist before placement.
-ECO_VARIABLES = B=$(ECO_FLOW) FINAL=$(ECO_FINAL) CHECKS=$(ECO_CHECKS) DESIGN=$(EB)/design.json \
+ECO_VARIABLES = B=$(ECO_FLOW) FLOW_BUILD=$(ECO_FLOW) FLOW_NETLIST=$(ECO_NETLIST) FINAL=$(ECO_FINAL) CHECKS=$(ECO_CHECKS) DESIGN=$(EB)/design.json \
     SYNTH_NETLIST=$(ECO_NETLIST) CHECK_DATABASE=$(ECO_FINAL).odb CHECK_PLACED_DEF=$(ECO_FINAL).def \
     CHECK_START_DEF=$(B)/3_scan_swap.def BENCH=$(EB)/$(BENCH) BENCH_CELLS='$(addprefix $(EB)/,$(BENCH_CELLS))' \
     BENCH_MACROS='$(addprefix $(EB)/,$(BENCH_MACROS))' ABSTRACT_REFERENCE=$(H)

@@ -59,6 +59,8 @@ global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin 20
+unset_dont_touch [get_nets $held_nets]
+unset_dont_touch [get_cells $held_cells]
 
 # new and resized cells placed
 detailed_placement
