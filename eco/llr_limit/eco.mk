@@ -115,3 +115,9 @@ $(eval $(call eco_digest,eco_region_picture,$(ECO_FLOW)/15_eco_final.def eco/$(E
 doc/layout_llr_limit.png: $(ECO_FLOW)/digest/eco_region_picture
 	$(STREAM) eco/$(ECO_NAME)/picture.py -rd platform=$(PLATFORM) -rd design=pdnp -rd source=$(ECO_FLOW)/15_eco_final.def \
 		-rd lefs="$(STREAM_LEFS)" -rd target=$@ -rd width=900 > $(ECO_FLOW)/logs/region_picture.log 2>&1
+
+# the worst paths through the new logic, setup at SS and hold at FF
+.PHONY: eco-paths
+eco-paths: $(ECO_FLOW)/reports/eco_paths_SS.txt $(ECO_FLOW)/reports/eco_paths_FF.txt
+$(ECO_FLOW)/reports/eco_paths_%.txt: $(ECO_FLOW)/15_eco_final.odb $(ECO_FLOW)/15_eco_final.spef eco/$(ECO_NAME)/paths.tcl
+	ECO_CORNER=$* FLOW_BUILD=$(ECO_FLOW) $(LAYOUT) eco/$(ECO_NAME)/paths.tcl > $(ECO_FLOW)/logs/paths_$*.log 2>&1
