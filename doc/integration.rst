@@ -270,3 +270,33 @@ its reason, and the port drivers name the BUFx2_ASAP7_75t_R cell of the SS libra
 without those drivers, so a parent that times the block from ``pdnp_SS.lib`` and ``pdnp_FF.lib`` should drop the
 set_driving_cell lines when it uses the constraints for budgeting. The LEF is the layout tool's abstract with each
 pin shape cut out of the obstruction of its layer.
+
+Release 1.1
+-----------
+
+Release 1.1 is the 1.0 block with the register LLR_LIMIT (0x0006, RW, 4:0, reset 31 with the read path), which limits
+the magnitude of every LLR, and ID version 2. At the reset value the LLR port is the same as in release 1.0, so a
+decoder that never writes the register sees no change. The ring protocol, the ports and their budgets, the latency of
+22 cycles and the throughput are unchanged.
+
+The block was changed by an ECO on the routed 1.0 layout, so the outline, every pin, the power grid and the clock
+tree stay as delivered in 1.0, and the hand-off check compares the 1.1 LEF with the 1.0 LEF (0 pins moved). The SoC
+replaces every file of the hand-off folder, which ``make eco-handoff`` writes to ``build/eco/llr_limit/flow/handoff``
+with the same names and reports. The changes it sees in the views are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from 1.0
+   * - ``pdnp.gds``, ``pdnp.v``, ``pdnp.spef``
+     - 540 gates and 5 scan flops (``u_llr_limit``) added, 313 gates removed; no cell of 1.0 moved
+   * - ``pdnp.lef``
+     - none in pins, outline or power pins
+   * - ``pdnp_SS.lib``, ``pdnp_FF.lib``
+     - written anew from the 1.1 database; the hand-off check finds no arc more than 0.82 ps (SS) and 0.41 ps (FF)
+       from the routed 1.1 block. They were not compared arc by arc with the 1.0 views
+   * - ``reports/scan_chains.txt``
+     - chain 0 holds 416 flops (411 in 1.0), clk_qtr 53; 6,367 scan flops in all
+   * - ``reports/crossings_SS.txt``
+     - 8,456 launch and capture pairs, worst 17.6 ps, from the new clk_qtr to clk_sym pairs of the limit

@@ -15,3 +15,6 @@ eco1,signoff timing,16.8,0.0,11.5,0,0,10281,f18f637,post-route hold repair to a 
 full4,signoff,16.8,0.0,11.5,0,0,10293,ee747bb,whole sign-off with --record on the layout with the post-route hold stage: SIGNOFF PASS 28 checks; mutant 96 survives
 clean2,signoff,16.8,0.0,11.5,0,0,10293,fc2bf52,make signoff from a clean checkout: SIGNOFF PASS 30 checks with record and 4 faults; own checks pass; final netlist EQUIVALENT
 release1,signoff release,16.8,0.0,11.5,0,0,10293,fc2bf52,signoff run --release on the clean2 build: SIGNOFF PASS 30 checks with 5 faults; release 1.0
+eco_try1,signoff layout,16.7,0.0,11.5,0,0,10310,c8e4c86,first ECO layout (394 reused-net cone) with frozen goals slack electrical placement routing: taps moved by repair (37.4 um) and 237 swept gates not excepted; nets_rerouted 1264 over its first bound
+eco_full2,signoff,16.8,0.0,11.5,0,0,10314,03388a2,whole ECO sign-off on the 540-gate cone: 29 checks pass; faults fails on the repair's dont_touch left in the database; record has no row
+eco_llr_limit1,signoff,16.8,0.0,11.5,0,0,10314,767e3df,whole ECO sign-off with --record: SIGNOFF PASS 30 checks; goals 547 added 0 moved 1533 rerouted; own checks on the ECO layout pass; final netlist EQUIVALENT to the patched RTL

@@ -14,3 +14,18 @@ pdnp,setup_slack_ns,0.016752
 pdnp,synth_cells,73739
 pdnp,timed_endpoints,26686
 pdnp,wire_length_um,478911
+pdnp_llr_limit,bench_llr_bits_per_cycle,2
+pdnp_llr_limit,bench_sample_to_llr_cycles,22
+pdnp_llr_limit,cell_area_um2,10313.9
+pdnp_llr_limit,core_area_um2,23239.1
+pdnp_llr_limit,die_area_um2,23908
+pdnp_llr_limit,excepted_endpoints,492
+pdnp_llr_limit,exceptions,15
+pdnp_llr_limit,hold_slack_ns,0.011491
+pdnp_llr_limit,max_delays_ns,8.5
+pdnp_llr_limit,period_ns,1
+pdnp_llr_limit,power_mw,29.5324
+pdnp_llr_limit,setup_slack_ns,0.016755
+pdnp_llr_limit,synth_cells,73999
+pdnp_llr_limit,timed_endpoints,26706
+pdnp_llr_limit,wire_length_um,487572
