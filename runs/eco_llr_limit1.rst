@@ -141,3 +141,24 @@ final netlist against the patched RTL (``make eco-equiv-final``, EQUIVALENT, wit
 
 What was not checked: the DRC deck judges a sample of windows in each run, as for 1.0. The memories' figures rest on
 their typical-only views and are estimates.
+
+Clean checkout and release run
+------------------------------
+
+``make signoff`` from a clean checkout of commit 235bfbd (run ``clean3``) took 67 min 43 s on 8 threads. It rebuilt
+release 1.0 with a final DEF identical to the one above, gave SIGNOFF PASS for ``pdnp`` (29 checks, record compared),
+passed every own check and proved the final netlist, then built the ECO, its hand-off, SIGNOFF PASS for
+``pdnp_llr_limit`` (30 checks, record compared, 17 of 17 figures), the own checks on the ECO layout and EQUIVALENT for
+its final netlist against the patched RTL.
+
+``signoff run signoff/pdnp_llr_limit.toml --release`` on the eco_llr_limit1 build (run ``release2``) passed every
+check but faults::
+
+    ERROR faults       2 of 3 items passed, 13 s
+            error eco_ir_drop_hot_memories: the command fails without the fault: make: *** [eco/llr_limit/checks.mk:31:
+            eco-check-ir] Error 2
+
+The sign-off's copy of the project leaves out built files of over 1 MB unless the fault names them, and the ECO's IR
+check depends on the ECO's stages, so make found no ``build/flow/11_final.odb``. The fault now needs the 1.0 and ECO
+databases and both syntheses. In a copy made the same way with the fault planted, ``make eco-check-ir`` failed with
+``FAIL static IR drop on VDD at FF: 4.66 %, limit 3 %``. The release run has not been repeated after that change.

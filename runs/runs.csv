@@ -18,3 +18,5 @@ release1,signoff release,16.8,0.0,11.5,0,0,10293,fc2bf52,signoff run --release o
 eco_try1,signoff layout,16.7,0.0,11.5,0,0,10310,c8e4c86,first ECO layout (394 reused-net cone) with frozen goals slack electrical placement routing: taps moved by repair (37.4 um) and 237 swept gates not excepted; nets_rerouted 1264 over its first bound
 eco_full2,signoff,16.8,0.0,11.5,0,0,10314,03388a2,whole ECO sign-off on the 540-gate cone: 29 checks pass; faults fails on the repair's dont_touch left in the database; record has no row
 eco_llr_limit1,signoff,16.8,0.0,11.5,0,0,10314,767e3df,whole ECO sign-off with --record: SIGNOFF PASS 30 checks; goals 547 added 0 moved 1533 rerouted; own checks on the ECO layout pass; final netlist EQUIVALENT to the patched RTL
+release2,signoff release,16.8,0.0,11.5,0,0,10314,235bfbd,signoff run signoff/pdnp_llr_limit.toml --release on the eco_llr_limit1 build: 30 checks pass; FAIL faults: eco_ir_drop_hot_memories lacked the 1.0 database in its copy
+clean3,signoff,16.8,0.0,11.5,0,0,10314,235bfbd,make signoff from a clean checkout in 67 min: SIGNOFF PASS pdnp (1.0 final DEF unchanged) and pdnp_llr_limit with record; own checks on both layouts pass; both final netlists EQUIVALENT

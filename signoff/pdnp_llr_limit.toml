@@ -474,5 +474,10 @@ name = "eco_ir_drop_hot_memories"
 patch = "tests/cases/checks/ir_drop_hot_memories.patch"
 command = "make eco-check-ir"
 says = "FAIL static IR drop on VDD at FF"
-needs = ["build/eco/llr_limit/flow/15_eco_final.odb", "build/eco/llr_limit/flow/15_eco_final.spef"]
+# the activity run depends on the ECO's stages, so their databases and the two syntheses come along
+needs = ["build/flow/11_final.odb", "build/flow/11_final.def", "build/flow/synth/pdnp.v",
+         "build/eco/llr_limit/flow/synth/pdnp.v", "build/eco/llr_limit/flow/12_eco_insert.odb",
+         "build/eco/llr_limit/flow/13_eco_route.odb", "build/eco/llr_limit/flow/14_eco_repair.odb",
+         "build/eco/llr_limit/flow/15_eco_final.odb", "build/eco/llr_limit/flow/15_eco_final.def",
+         "build/eco/llr_limit/flow/15_eco_final.v", "build/eco/llr_limit/flow/15_eco_final.spef"]
 release = true
