@@ -3,7 +3,7 @@ ECO_FINAL := $(ECO_FLOW)/15_eco_final
 ECO_CHECKS := $(EB)/checks
 ECO_MADE_BY := make eco-final, eco/llr_limit/final.tcl
 
-.PHONY: eco-checks eco-handoff eco-check-scripts-fail
+.PHONY: eco-checks eco-handoff eco-check-scripts-fail eco-view-changes eco-view-changes-fail
 
 # The floorplan is that of release 1.0, which the ECO keeps, so the starting utilization is read from
 # its scan-inserted netlist before placement.
@@ -22,9 +22,27 @@ eco-handoff: eco-copy
 	    GDS_MADE_BY='$(ECO_MADE_BY) ($(notdir $(ECO_FINAL)).gds)' handoff
 
 # The checks' scripts are those of release 1.0 and are seen to fail by make check-scripts-fail. Only the
-# comparison of the pins with release 1.0 is new.
-eco-check-scripts-fail: eco-copy
+# comparisons of the pins and of the timing views with release 1.0 are new.
+eco-check-scripts-fail: eco-copy eco-view-changes-fail
 	$(MAKE) --no-print-directory $(ECO_VARIABLES) check-abstract-unchanged-fail
+
+# The timing views of 1.1 against those of 1.0, arc by arc, for the integration notes. An arc missing from either
+# view or related to another clock fails; the changes of the tables are listed by port.
+ECO_VIEWS := $(ECO_FLOW)/handoff
+ECO_VIEW_CHANGES := $(EB)/view_changes.txt
+view_changes = python3 flow/view_changes.py --reference $(RELEASE)/handoff --handoff $(1)
+
+eco-view-changes: eco-handoff
+	$(call view_changes,$(ECO_VIEWS)) > $(ECO_VIEW_CHANGES); status=$$?; \
+	    grep -E '^(FAIL|CHECK|GROUP)' $(ECO_VIEW_CHANGES); echo "listed in $(ECO_VIEW_CHANGES)"; exit $$status
+
+# its bad input: the fast view with one clk_ring arc related to clk_sym
+ECO_BAD_VIEWS := $(EB)/bad_views
+eco-view-changes-fail: CHECKS = $(ECO_CHECKS)
+eco-view-changes-fail: eco-handoff
+	@rm -rf $(ECO_BAD_VIEWS) && mkdir -p $(ECO_BAD_VIEWS) && ln -s $(abspath $(ECO_VIEWS))/pdnp_SS.lib $(ECO_BAD_VIEWS)/
+	@awk -f $(BAD)/ring_arc_to_sym.awk $(ECO_VIEWS)/pdnp_FF.lib > $(ECO_BAD_VIEWS)/pdnp_FF.lib
+	$(call check_fails,eco_view_ring_arc_to_sym,$(call view_changes,$(ECO_BAD_VIEWS)),FAIL .* is related to clk_sym, in the reference to clk_ring at FF)
 
 # one check on the ECO, such as make eco-check-loop
 eco-check-%: eco-copy
