@@ -295,8 +295,15 @@ with the same names and reports. The changes it sees in the views are:
      - none in pins, outline or power pins
    * - ``pdnp_SS.lib``, ``pdnp_FF.lib``
      - written anew from the 1.1 database; the hand-off check finds no arc more than 0.82 ps (SS) and 0.41 ps (FF)
-       from the routed 1.1 block. They were not compared arc by arc with the 1.0 views
+       from the routed 1.1 block. Against the 1.0 views (``make eco-view-changes``, ``runs/clean4.rst``) no arc is
+       added, lost or related to another clock. The wr_out clock-to-output arcs moved by +9.5 to -8.2 ps at SS and
+       +3.8 to -3.3 ps at FF, from coupling to wires that the ECO rerouted beside their unchanged wires; the
+       ring_node_id checks by at most 1.3 ps and the llr_data arcs by at most 0.7 ps; every other arc by 0.5 ps
+       or less
    * - ``reports/scan_chains.txt``
      - chain 0 holds 416 flops (411 in 1.0), clk_qtr 53; 6,367 scan flops in all
    * - ``reports/crossings_SS.txt``
      - 8,456 launch and capture pairs, worst 17.6 ps, from the new clk_qtr to clk_sym pairs of the limit
+
+A parent that timed release 1.0 should time release 1.1 again with the new views, above all the hold of the wr_out
+loads at FF, whose early arcs are up to 3.3 ps shorter on some bits.

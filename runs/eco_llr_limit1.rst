@@ -162,3 +162,8 @@ The sign-off's copy of the project leaves out built files of over 1 MB unless th
 check depends on the ECO's stages, so make found no ``build/flow/11_final.odb``. The fault now needs the 1.0 and ECO
 databases and both syntheses. In a copy made the same way with the fault planted, ``make eco-check-ir`` failed with
 ``FAIL static IR drop on VDD at FF: 4.66 %, limit 3 %``. The release run has not been repeated after that change.
+
+Run ``clean4`` (``runs/clean4.rst``) repeated ``make signoff`` from a clean checkout of commit 69e62ef, which holds
+that change, on a machine that had never built the project: SIGNOFF PASS for both configurations with the recorded
+figures. The release run of ``signoff/pdnp_llr_limit.toml`` on that build (run ``release4``) then passed with every
+fault caught, among them ``eco_ir_drop_hot_memories``.

@@ -20,3 +20,8 @@ eco_full2,signoff,16.8,0.0,11.5,0,0,10314,03388a2,whole ECO sign-off on the 540-
 eco_llr_limit1,signoff,16.8,0.0,11.5,0,0,10314,767e3df,whole ECO sign-off with --record: SIGNOFF PASS 30 checks; goals 547 added 0 moved 1533 rerouted; own checks on the ECO layout pass; final netlist EQUIVALENT to the patched RTL
 release2,signoff release,16.8,0.0,11.5,0,0,10314,235bfbd,signoff run signoff/pdnp_llr_limit.toml --release on the eco_llr_limit1 build: 30 checks pass; FAIL faults: eco_ir_drop_hot_memories lacked the 1.0 database in its copy
 clean3,signoff,16.8,0.0,11.5,0,0,10314,235bfbd,make signoff from a clean checkout in 67 min: SIGNOFF PASS pdnp (1.0 final DEF unchanged) and pdnp_llr_limit with record; own checks on both layouts pass; both final netlists EQUIVALENT
+clean4,signoff,16.8,0.0,11.5,0,0,10314,69e62ef,make signoff from a clean checkout on a new machine in 65 min: SIGNOFF PASS pdnp and pdnp_llr_limit with record; own checks on both layouts pass; both final netlists EQUIVALENT
+release3,signoff release,16.8,0.0,11.5,0,0,10314,69e62ef,signoff run signoff/pdnp_llr_limit.toml --release on the clean4 build: SIGNOFF PASS 31 checks; not counted: uncommitted files in the checkout and the ECO sources copied again during the run
+release4,signoff release,16.8,0.0,11.5,0,0,10314,69e62ef,signoff run signoff/pdnp_llr_limit.toml --release on the clean4 build with a clean checkout: SIGNOFF PASS 31 checks with lock; 3 of 3 faults caught; release 1.1
+release5,signoff release,16.8,0.0,11.5,0,0,10293,69e62ef,signoff run signoff/pdnp.toml --release on the clean4 build: SIGNOFF PASS 30 checks with lock; 5 of 5 faults caught
+view1,views,,,,,,,1141ec6,make eco-view-changes on the clean4 build: no arc of the 1.1 views lost or re-related; wr_out clock-to-output +9.5 to -8.2 ps at SS and +3.8 to -3.3 ps at FF
