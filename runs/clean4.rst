@@ -114,3 +114,14 @@ of the 87,351 nets whose wires the ECO left as they were changed capacitance by 
 interface report leaves every wr_out at least 693.5 ps of setup slack at SS (wr_out[64], arrival 377.4 ps against
 1,070.9 ps required), and the early arcs' largest fall at FF is 3.3 ps. The ring_node_id setup arcs grew by 1.3 ps at
 SS, the llr_data arcs by at most 0.7 ps.
+
+DRC draws on the ECO layout
+---------------------------
+
+The sign-off's DRC deck judges 51 of the die's 252 windows of 10 um in a run. On the clean4 build, 18 runs of
+``signoff run signoff/pdnp_llr_limit.toml --only drc --seed N -j 5`` (N from 1 to 18, three at a time, 8 to 10
+minutes each) passed like the default draw of clean4, each with 0 markers outside the rules that stock blocks break
+too. The 19 draws judged about 218 of the 252 windows. Of the 48 windows that hold the ECO's 545 new cells, 46 were
+judged; the two that were not lie side by side about 107 to 127 um from the west edge and 19 to 29 um from the south
+edge, and hold 13 new cells. Windows were told apart by the centre of the cell shapes in each window file, with a
+one-off script that is not part of the project, so the counts may be off by a window or two.

@@ -139,7 +139,8 @@ final netlist against the patched RTL (``make eco-equiv-final``, EQUIVALENT, wit
      -
      - 547, 313, 0, 1,533
 
-What was not checked: the DRC deck judges a sample of windows in each run, as for 1.0. The memories' figures rest on
+What was not checked: the DRC deck judges a sample of windows in each run, as for 1.0 (19 draws on the clean4
+build judged 46 of the 48 windows that hold new cells, ``runs/clean4.rst``). The memories' figures rest on
 their typical-only views and are estimates.
 
 Clean checkout and release run

@@ -25,3 +25,4 @@ release3,signoff release,16.8,0.0,11.5,0,0,10314,69e62ef,signoff run signoff/pdn
 release4,signoff release,16.8,0.0,11.5,0,0,10314,69e62ef,signoff run signoff/pdnp_llr_limit.toml --release on the clean4 build with a clean checkout: SIGNOFF PASS 31 checks with lock; 3 of 3 faults caught; release 1.1
 release5,signoff release,16.8,0.0,11.5,0,0,10293,69e62ef,signoff run signoff/pdnp.toml --release on the clean4 build: SIGNOFF PASS 30 checks with lock; 5 of 5 faults caught
 view1,views,,,,,,,1141ec6,make eco-view-changes on the clean4 build: no arc of the 1.1 views lost or re-related; wr_out clock-to-output +9.5 to -8.2 ps at SS and +3.8 to -3.3 ps at FF
+drc_seeds1,signoff drc,,,,,0,10314,341aeab,signoff --only drc on the ECO layout (clean4 build) with seeds 1 to 18: all pass; with the default draw about 218 of 252 windows judged and 46 of the 48 windows holding new cells
