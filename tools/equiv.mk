@@ -11,7 +11,7 @@ EQUIV_DATABASE ?= $(B)/$(EQUIV_STAGE).odb
 EQUIV_NETLIST ?= $(FLOW_NETLIST)
 EQUIV_RTL ?= $(RTL)
 
-.PHONY: equiv equiv-final eco-equiv-final
+.PHONY: equiv equiv-final eco-equiv-final pr-equiv-final
 equiv-final:
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=11_final EQUIV_DIR=$(realpath $(B))/equiv_final
 
@@ -23,7 +23,8 @@ equiv: $(EQUIV_DATABASE) $(EQUIV_NETLIST)
 	python3 tools/strip_outputs.py $(EQUIV_DIR)/in/layout.v $(EQUIV_DIR)/in/net.v pdnp scan_out
 	cp -r $(dir $(EQUIV_NETLIST))stages $(EQUIV_DIR)/in/stages
 	$(if $(EQUIV_RELEASE_STAGES),cp -r $(EQUIV_RELEASE_STAGES) $(EQUIV_DIR)/in/stages_release)
-	python3 tools/equiv_job.py $(EQUIV_DIR)/job.yaml $(EQUIV_LIBS) $(if $(EQUIV_RELEASE_STAGES),--hints in/stages in/stages_release)
+	$(if $(EQUIV_ECO_STAGES),cp -r $(EQUIV_ECO_STAGES) $(EQUIV_DIR)/in/stages_eco)
+	python3 tools/equiv_job.py $(EQUIV_DIR)/job.yaml $(EQUIV_LIBS) $(if $(EQUIV_RELEASE_STAGES),--hints in/stages in/stages_release $(if $(EQUIV_ECO_STAGES),in/stages_eco))
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > out/eqcheck.txt 2>&1 || { tail -5 out/eqcheck.txt; exit 1; }
 	tail -1 $(EQUIV_DIR)/out/eqcheck.txt
 
@@ -35,5 +36,13 @@ eco-equiv-final: eco-copy
 	$(MAKE) --no-print-directory equiv EQUIV_DATABASE=$(ECO_FINAL).odb EQUIV_NETLIST=$(ECO_NETLIST) \
 	    EQUIV_RTL='$(ECO_RTL)' EQUIV_DIR=$(realpath $(ECO_FLOW))/equiv_final \
 	    EQUIV_RELEASE_STAGES=$(dir $(FLOW_NETLIST))stages
+
+# the final netlist of 1.2 against the twice-patched RTL, with the hints of its synthesis, of the 1.0
+# synthesis and of the 1.1 synthesis, whose cones the layout holds
+pr-equiv-final: pr-copy
+	@test -d $(PR_FLOW) || { echo "FAIL no flow folder $(PR_FLOW)"; exit 1; }
+	$(MAKE) --no-print-directory equiv EQUIV_DATABASE=$(PR_FINAL).odb EQUIV_NETLIST=$(PR_NETLIST) \
+	    EQUIV_RTL='$(PR_RTL)' EQUIV_DIR=$(realpath $(PR_FLOW))/equiv_final \
+	    EQUIV_RELEASE_STAGES=$(dir $(FLOW_NETLIST))stages EQUIV_ECO_STAGES=$(dir $(ECO_NETLIST))stages
 
 include tools/equiv_mutant.mk
