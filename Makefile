@@ -173,3 +173,6 @@ include flow/handoff.mk
 
 include eco/llr_limit/eco.mk
 include eco/llr_limit/checks.mk
+include eco/power_recovery/eco.mk
+include eco/power_recovery/measure.mk
+include eco/power_recovery/power.mk

@@ -74,7 +74,11 @@ Supply and IR drop
 ------------------
 
 The block's static drop at the workload's activity is 0.48% at SS (the sign-off, 29.5 mW) and 0.25% at FF (the
-project's check, 36 mW), fed at the M9 straps. The specification allows 3% per rail in all, and the drops of the levels
+project's check, 36 mW), fed at the M9 straps. Both powers average the whole workload run, which is mostly
+configuration and ring read-back with every clock running: it streams for about 4,030 of its 120,700 clk_sym cycles.
+While streaming, release 1.1 draws 42.07 mW at SS (run pr_measure_window, ``make pr-measure-window``,
+``runs/power_recovery1.rst``), and the drop at that power has not been computed.
+The specification allows 3% per rail in all, and the drops of the levels
 add, so the SoC's grid may drop about 2.5% up to the M9 straps. Without activity, at every net's default activity,
 the block drops 2.84% at FF, which is the figure to use if the SoC budgets for a worst case rather than the workload.
 
