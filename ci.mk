@@ -2,9 +2,11 @@
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-signoff ci-audit ci-audit-cases ci-early ci-layout ci-eco ci-eco-model
+.PHONY: ci ci-model ci-signoff ci-audit ci-audit-cases ci-early ci-layout ci-eco ci-eco-model ci-pr-model ci-pr
 
-CI_STEPS = ci-model ci-signoff ci-eco-model ci-eco place ci-audit ci-audit-cases ci-layout ci-early equiv
+# The source checks of releases 1.0 and 1.1 (ci-signoff, ci-eco) run only in make signoff, inside the
+# whole sign-off run of each release. Their sources are frozen, and with them CI would take about 27 minutes.
+CI_STEPS = ci-model ci-eco-model ci-pr-model ci-pr place ci-audit ci-audit-cases ci-layout ci-early equiv
 
 ci:
 	@passed=0; failed=0; \
@@ -27,6 +29,13 @@ ci-eco-model: eco-copy
 
 ci-eco: eco-copy
 	signoff run signoff/pdnp_llr_limit.toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_llr_limit
+
+# release 1.2: the twice-patched copy
+ci-pr-model: pr-copy
+	python3 $(PR)/model/test_model.py
+
+ci-pr: pr-copy
+	signoff run signoff/pdnp_power_recovery.toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_power_recovery
 
 # constraints match, endpoints constrained, macros legal and supplies connected, in both modes
 UNMATCHED = STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0471
@@ -61,6 +70,7 @@ signoff: gds handoff final_picture path_classes
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory equiv-final
 	$(MAKE) --no-print-directory signoff-llr-limit
+	$(MAKE) --no-print-directory signoff-power-recovery
 
 # release 1.1, the ECO on the routed 1.0 database
 .PHONY: signoff-llr-limit
@@ -69,3 +79,11 @@ signoff-llr-limit: eco eco-handoff
 	signoff run signoff/pdnp_llr_limit.toml -j $(THREADS) --out build/signoff/pdnp_llr_limit
 	$(MAKE) --no-print-directory eco-checks
 	$(MAKE) --no-print-directory eco-equiv-final
+
+# release 1.2, the power recovery ECO on the routed 1.1 database
+.PHONY: signoff-power-recovery
+signoff-power-recovery: pr pr-handoff
+	signoff run signoff/pdnp_power_recovery.toml -j $(THREADS) --out build/signoff/pdnp_power_recovery
+	$(MAKE) --no-print-directory pr-checks
+	$(MAKE) --no-print-directory pr-equiv-final
+	$(MAKE) --no-print-directory pr-view-changes

@@ -180,3 +180,43 @@ first cone copy reused inner nets of the 1.0 netlist, but the 1.0 repair had reb
 inverters, so one reused net carried another signal in the layout and a COEF read returned 0x60 for 0x74 on the final
 netlist. The cones are now copied down to register, macro and port outputs, and an equivalence check of the final
 netlist against the patched netlist, registers paired, showed the fix.
+
+Review of release 1.2
+---------------------
+
+The power recovery of release 1.2 gates the clock of each coefficient memory, as an ECO on the routed 1.1 layout.
+The rows below are the faults found in its plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A stock ICGx2 placed behind each memory's own BUFx12f delays the memory clock pin by about 105 ps at SS and
+       46 ps at FF. That breaks the clk_qtr skew, the memory to clk_half crossing pairs, and hold on nearly all
+       coefficient memory inputs at FF.
+     - high
+     - The gate replaces the memory's own clock buffer on the same feed net, as an ICGx8DC_ASAP7_75t_SL. The
+       arrival at the memory clock pin was estimated on placement parasitics at 234.5 ps (234.9 ps in 1.1) at SS and
+       143.6 ps (143.4 ps in 1.1) at FF (``make pr-gate-choice``).
+     - the own skew, insertion delay and crossing checks on the 1.2 layout at SS and FF; sign-off hold slack at FF
+   * - P2
+     - In shift the timer passes no edge through a gate whose test enable is held at 1, so the memory clock pins
+       would be unclocked.
+     - high
+     - A generated clock of ratio one on each gate output in ``eco/power_recovery/pdnp_shift.sdc``, as for the
+       divider gates.
+     - sign-off constrained and slack checks in shift mode
+   * - P3
+     - Power taken over the whole workload run (120,708 clk_sym cycles, of which about 4,032 stream) is mostly that
+       of an idle block. Judged that way, gating the statistics memories would save power that never appears while
+       samples stream.
+     - medium
+     - Power and every gating decision are judged over the streaming window of the locked limits. The statistics
+       memories stay ungated.
+     - sign-off power over the window; run record ``runs/power_recovery1.rst``

@@ -362,6 +362,42 @@ written. A record read at the edge ``X`` of a clear command is not written back,
 ``X + 1``, and a record in flight when a read path reset begins may be read without being written back. Neither record
 is counted. No memory is accessed while the read path is in reset or while ``scan_en`` is high.
 
+Coefficient memory clocks (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 each coefficient memory takes clk_qtr through a clock gate of its own (``u_clock_gate`` in
+``pdnp_sram_coef``), enabled by the memory's chip enable, which is low while ``scan_en`` is high. The memory
+therefore sees a clk_qtr edge exactly at the end of each cycle in which its chip enable is high, which are the edges of
+its accesses in the table above. At every other edge it is not clocked, and its read data holds the result of the last
+access: the word read, or an undefined value after a write.
+Up to release 1.1 the memory was clocked at every clk_qtr edge, and its model left the read data undefined after an
+edge without an access.
+
+The read data of an access at edge ``E`` is taken at edge ``E + 1`` and at no other edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Memory edge
+     - Read data taken
+   * - HEAD_SET load, word ``3k + w`` of both memories
+     - ``X + 1 + w``, ``w`` from 0 to 2
+     - by the shadow bank at ``X + 2 + w``
+   * - ring read of COEFMEM
+     - ``X``
+     - by the register file's answer register at ``X + 1``
+
+The loader marks its output valid only between edges ``X + 1`` and ``X + 4``, so the bank takes its last word at
+``X + 4``, and the register file loads coefficient memory data into its answer only at the edge after a COEFMEM read
+that it executed. A refused COEFMEM read accesses no memory and answers zero. A held word therefore never reaches the
+bank or the ring, and the block's outputs are those of release 1.1 in every cycle. While ``scan_en`` is high the
+gate's test enable passes every edge to the memory, whose chip enable is low, as before.
+
+In the layout the gate is an ICGx8DC_ASAP7_75t_SL in the place of the memory's own clock buffer, on the same feed
+net. The statistics memories stay clocked at every clk_qtr edge, because each of them takes a record in every clk_qtr
+cycle while samples stream. Registers, ports and the ring protocol are unchanged, and ID still reads version 2.
+
 Clocks
 ------
 
