@@ -209,8 +209,10 @@ The rows below are the faults found in its plan.
      - In shift the timer passes no edge through a gate whose test enable is held at 1, so the memory clock pins
        would be unclocked.
      - high
-     - A generated clock of ratio one on each gate output in ``eco/power_recovery/pdnp_shift.sdc``, as for the
-       divider gates.
+     - A generated clock of ratio one on each gate output in ``eco/power_recovery/pdnp_shift.sdc``, with the
+       clk_sym port as source, as for the divider gates. The timer also holds the gate's output constant when its
+       enable is constant, whatever the test enable, and the chip enable is held low in shift, so the gate takes the
+       chip enable ahead of the ``scan_en`` mask (one AO21 on the inputs of the chip enable's AO32 in the layout).
      - sign-off constrained and slack checks in shift mode
    * - P3
      - Power taken over the whole workload run (120,708 clk_sym cycles, of which about 4,032 stream) is mostly that

@@ -366,7 +366,8 @@ Coefficient memory clocks (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From release 1.2 each coefficient memory takes clk_qtr through a clock gate of its own (``u_clock_gate`` in
-``pdnp_sram_coef``), enabled by the memory's chip enable, which is low while ``scan_en`` is high. The memory
+``pdnp_sram_coef``), enabled by the memory's chip enable. The gate takes that enable ahead of the ``scan_en`` mask
+that the memory's own chip enable pin has, which makes no difference while ``scan_en`` is low. The memory
 therefore sees a clk_qtr edge exactly at the end of each cycle in which its chip enable is high, which are the edges of
 its accesses in the table above. At every other edge it is not clocked, and its read data holds the result of the last
 access: the word read, or an undefined value after a write.
@@ -395,7 +396,7 @@ bank or the ring, and the block's outputs are those of release 1.1 in every cycl
 gate's test enable passes every edge to the memory, whose chip enable is low, as before.
 
 In the layout the gate is an ICGx8DC_ASAP7_75t_SL in the place of the memory's own clock buffer, on the same feed
-net. The statistics memories stay clocked at every clk_qtr edge, because each of them takes a record in every clk_qtr
+net, and its enable is an AO21 on the inputs of the chip enable's gate. The statistics memories stay clocked at every clk_qtr edge, because each of them takes a record in every clk_qtr
 cycle while samples stream. Registers, ports and the ring protocol are unchanged, and ID still reads version 2.
 
 Clocks

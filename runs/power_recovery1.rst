@@ -314,7 +314,9 @@ parasitics, the buffer of 1.1 included, so that all rows compare like with like:
 
 The SLVT ICGx8DC keeps both pins within 0.5 ps of 1.1 at both corners and is used. Its leakage, two cells in all,
 does not count against the goal. Its test enable is scan_en, taken from the nearest net of the scan_en tree of the
-same polarity, so that the gate is open in shift as the divider gates are.
+same polarity, so that the gate is open in shift as the divider gates are. Its enable is the memory's chip enable
+ahead of the scan_en mask: synthesis made the chip enable as one AO32 whose two products share the mask, and a new
+AO21 on the other three inputs gives the unmasked enable.
 
 **Recovery margin.** ``make pr-margin`` (``eco/power_recovery/margin.tcl``) times again, on the flow's own
 extraction of 1.1, every endpoint of the sign-off's setup reports at SS in both modes (the five worst of each path
@@ -330,8 +332,8 @@ leakage by ``make pr-vt-gain`` on the swaps of the run), the window is expected 
 leakage, under both goals. Downsizing would move the pins of every resized cell and reroute its nets, so it is not
 used.
 
-**Goals of the ECO.** cells_moved is 0. cells_added is at most 10: the two gates and an allowance of 8 for hold
-buffers on the gates' enables, which no stage adds unless hold at FF needs them. nets_rerouted is at most 30: the
-gates touch 7 nets (the feed net, two gated clocks, two chip enables and two scan_en nets), and in 1.1 the router
-rerouted 3.4 nets for every net whose wires were taken up (1,533 for 450), so about 24, rounded up. cells_resized is
-recorded without a bound.
+**Goals of the ECO.** cells_moved is 0. cells_added is at most 12: the two gates and their two enable cells, and an
+allowance of 8 for hold buffers on the enables, which no stage adds unless hold at FF needs them. nets_rerouted is at
+most 40: the new cells touch 11 nets (the feed net, two gated clocks, two new enables, their four input nets and two
+scan_en nets). In 1.1 the router rerouted 3.4 nets for every net whose wires were taken up (1,533 for 450), which
+gives 37, and the first layout of this ECO (below) rerouted 14 for 7. cells_resized is recorded without a bound.

@@ -13,6 +13,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 except = [
   "u_loader/u_coef_ram0/u_clock_gate/u_gate",
   "u_loader/u_coef_ram1/u_clock_gate/u_gate",
+  "u_loader/u_coef_ram0/u_clock_gate/u_enable",
+  "u_loader/u_coef_ram1/u_clock_gate/u_enable",
   "u_loader/u_coef_ram0/u_macro_clock_buffer",
   "u_loader/u_coef_ram1/u_macro_clock_buffer",
   # clock_tree and logic report the gate at the sink whose clock pin it drives, as
@@ -21,7 +23,7 @@ except = [
   "u_loader.u_coef_ram0.u_macro",
   "u_loader.u_coef_ram1.u_macro",
 ]
-reason = "each coefficient memory's clock gate replaces the memory's own clock buffer of release 1.1 on the same feed net and drives the same net to the memory's clock pin, so the gate is new in the clock tree and in the logic, the buffer is removed, and the memory's clock pin is driven by the gate"
+reason = "each coefficient memory's clock gate replaces the memory's own clock buffer of release 1.1 on the same feed net and drives the same net to the memory's clock pin, so the gate is new in the clock tree and in the logic, the buffer is removed, and the memory's clock pin is driven by the gate; the gate's enable, the chip enable ahead of the scan_en mask, is one new AO21 on the inputs of the chip enable's AO32"
 
 [[mode]]
 name = "func"
@@ -141,11 +143,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 10
+max = 12
 
 [[goal]]
 figure = "nets_rerouted"
-max = 30
+max = 40
 
 [[goal]]
 figure = "cells_resized"

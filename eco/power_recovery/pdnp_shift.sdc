@@ -17,13 +17,13 @@ create_generated_clock -name clk_qtr -source [get_ports clk_sym] -divide_by 1 \
     [get_pins u_clkgen/u_icg_qtr/u_gate/GCLK]
 
 # Release 1.2: each coefficient memory has a clock gate of its own on the clk_qtr segment, whose test
-# enable is scan_en. In shift the gate passes every clk_qtr edge, but the timer passes none through a
-# gate whose test enable is held at 1. A clock of ratio one on each gate output keeps the memory's
-# pins timed in shift, with hold at their joins to clk_qtr, as for the divider gates.
-create_generated_clock -name clk_qtr_coef0 -source [get_pins u_loader/u_coef_ram0/u_clock_gate/u_gate/CLK] \
-    -divide_by 1 [get_pins u_loader/u_coef_ram0/u_clock_gate/u_gate/GCLK]
-create_generated_clock -name clk_qtr_coef1 -source [get_pins u_loader/u_coef_ram1/u_clock_gate/u_gate/CLK] \
-    -divide_by 1 [get_pins u_loader/u_coef_ram1/u_clock_gate/u_gate/GCLK]
+# enable is scan_en. The same clock of ratio one on each gate output keeps the memory's pins timed in
+# shift. Its source is the clk_sym port, as for the divider gates, because with the gate's own clock
+# input as source the sign-off's timer never finished reading these constraints.
+create_generated_clock -name clk_qtr_coef0 -source [get_ports clk_sym] -divide_by 1 \
+    [get_pins u_loader/u_coef_ram0/u_clock_gate/u_gate/GCLK]
+create_generated_clock -name clk_qtr_coef1 -source [get_ports clk_sym] -divide_by 1 \
+    [get_pins u_loader/u_coef_ram1/u_clock_gate/u_gate/GCLK]
 
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -25,14 +25,16 @@ while {[gets $file line] >= 0} {
 close $file
 puts "pr route: $restored start cells restored to their status"
 
-# nets of the gates routed again: feed, gated clock, chip enable and scan enable
+# nets of the new cells routed again: feed, gated clock, enable and its inputs, scan enable
 set touched {}
 foreach memory {u_loader/u_coef_ram0 u_loader/u_coef_ram1} {
-    set gate [$block findInst $memory/u_clock_gate/u_gate]
-    if {$gate eq "NULL"} { error "pr route: no clock gate in $memory" }
-    foreach iterm [$gate getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    foreach cell {u_gate u_enable} {
+        set inst [$block findInst $memory/u_clock_gate/$cell]
+        if {$inst eq "NULL"} { error "pr route: no $cell in $memory" }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
     }
 }
 set taken [take_up_wires $touched]

@@ -403,12 +403,9 @@ def read_constraints(path, bits):
         elif verb == "create_generated_clock":
             name = re.search(r"-name\s+(\S+)", command)
             source = re.search(r"-source\s+\[get_ports\s+\{?([^}\]\s]+)", command)
-            # a clock of ratio one on a gate inside the block (the memory gates of release 1.2 in shift) has
-            # no port of its own, so no view arc can be related to it
-            inside = re.search(r"-source\s+\[get_pins\s+\{?([^}\]\s]+)", command)
-            if not name or not (source or inside):
-                raise Failure("%s: generated clock without a name or a source pin in '%s'" % (path, command[:80]))
-            summary["clocks"][name.group(1)] = source.group(1) if source else None
+            if not name or not source:
+                raise Failure("%s: generated clock without a name or a source port in '%s'" % (path, command[:80]))
+            summary["clocks"][name.group(1)] = source.group(1)
         elif verb in keys:
             summary[keys[verb]] |= matched
     return summary
