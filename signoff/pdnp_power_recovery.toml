@@ -13,8 +13,6 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 except = [
   "u_loader/u_coef_ram0/u_clock_gate/u_gate",
   "u_loader/u_coef_ram1/u_clock_gate/u_gate",
-  "u_loader/u_coef_ram0/u_clock_gate/u_enable",
-  "u_loader/u_coef_ram1/u_clock_gate/u_enable",
   "u_loader/u_coef_ram0/u_macro_clock_buffer",
   "u_loader/u_coef_ram1/u_macro_clock_buffer",
   # clock_tree and logic report the gate at the sink whose clock pin it drives, as
@@ -22,8 +20,10 @@ except = [
   # u_loader.u_coef_ram0.u_clock_gate.u_gate.GCLK)"; the nets of the gates are not reported apart
   "u_loader.u_coef_ram0.u_macro",
   "u_loader.u_coef_ram1.u_macro",
+  # the gates' enables, one AO21 each on the inputs of the chip enable's AO32, are changes that the
+  # logic class accepts, and a name listed here that matches no change fails
 ]
-reason = "each coefficient memory's clock gate replaces the memory's own clock buffer of release 1.1 on the same feed net and drives the same net to the memory's clock pin, so the gate is new in the clock tree and in the logic, the buffer is removed, and the memory's clock pin is driven by the gate; the gate's enable, the chip enable ahead of the scan_en mask, is one new AO21 on the inputs of the chip enable's AO32"
+reason = "each coefficient memory's clock gate replaces the memory's own clock buffer of release 1.1 on the same feed net and drives the same net to the memory's clock pin, so the gate is new in the clock tree and in the logic, the buffer is removed, and the memory's clock pin is driven by the gate"
 
 [[mode]]
 name = "func"
