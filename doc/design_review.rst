@@ -209,10 +209,11 @@ The rows below are the faults found in its plan.
      - In shift the timer passes no edge through a gate whose test enable is held at 1, so the memory clock pins
        would be unclocked.
      - high
-     - A generated clock of ratio one on each gate output in ``eco/power_recovery/pdnp_shift.sdc``, with the
-       clk_sym port as source, as for the divider gates. The timer also holds the gate's output constant when its
-       enable is constant, whatever the test enable, and the chip enable is held low in shift, so the gate takes the
-       chip enable ahead of the ``scan_en`` mask (one AO21 on the inputs of the chip enable's AO32 in the layout).
+     - The timer models the kit's ICG from its enable alone, so a gate passes the clock in shift only if its
+       enable is not held constant there. The memory's chip enable is held low in shift by its ``scan_en`` mask, so
+       the gate takes the chip enable ahead of that mask (one AO21 on the inputs of the chip enable's AO32 in the
+       layout), which is the same in every functional cycle. The memory pins are then timed on clk_qtr through the
+       gate in shift with the shift constraints of 1.1, and no generated clock is needed.
      - sign-off constrained and slack checks in shift mode
    * - P3
      - Power taken over the whole workload run (120,708 clk_sym cycles, of which about 4,032 stream) is mostly that

@@ -31,7 +31,7 @@ sdc = ["constraints/pdnp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["eco/power_recovery/pdnp_shift.sdc"]
+sdc = ["constraints/pdnp_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -152,12 +152,7 @@ max = 40
 [[goal]]
 figure = "cells_resized"
 
-# the memory gates' clocks in shift, and the project's own checks on the 1.2 layout, each on its bad input
-[[fault]]
-name = "pr_shift_without_memory_clocks"
-patch = "tests/cases/checks/shift_without_memory_clocks.patch"
-fails = "constrained"
-
+# the project's own checks on the 1.2 layout, each on its bad input
 [[fault]]
 name = "pr_crossings_late_active_copy"
 patch = "tests/cases/checks/crossings_late_active_copy.patch"

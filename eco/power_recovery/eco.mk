@@ -54,7 +54,7 @@ pr-final: $(PR_FLOW)/20_pr_final.odb
 pr-gds: $(PR_FLOW)/20_pr_final.gds
 pr-picture: $(PR_FLOW)/20_pr_final.png
 
-PR_TIMED := $(TIMED) $(REPORTS) flow/extraction.tcl eco/$(PR_NAME)/pdnp_shift.sdc eco/$(PR_NAME)/scenes.tcl
+PR_TIMED := $(TIMED) $(REPORTS) flow/extraction.tcl
 $(eval $(call pr_digest,pr_prep,$(PR_START).odb eco/$(PR_NAME)/prep.tcl flow/settings.tcl))
 $(eval $(call pr_digest,pr_gates,$(PR_FLOW)/16_pr_prep.odb eco/$(PR_NAME)/gates.tcl flow/settings.tcl))
 $(eval $(call pr_digest,pr_vt,$(PR_FLOW)/17_pr_gates.odb $(PR_START).spef eco/$(PR_NAME)/vt.tcl $(PR_TIMED)))
@@ -100,35 +100,17 @@ PR_VARIABLES = B=$(PR_FLOW) FLOW_BUILD=$(PR_FLOW) FLOW_NETLIST=$(PR_NETLIST) FIN
     CHECK_START_DEF=$(B)/3_scan_swap.def BENCH=$(PR)/$(BENCH) BENCH_CELLS='$(addprefix $(PR)/,$(BENCH_CELLS))' \
     BENCH_MACROS='$(addprefix $(PR)/,$(BENCH_MACROS))' ABSTRACT_REFERENCE=$(ECO_FLOW)/handoff
 
-.PHONY: pr-checks pr-handoff pr-root
+.PHONY: pr-checks pr-handoff
 pr-checks: pr-copy
 	$(MAKE) --no-print-directory $(PR_VARIABLES) checks
 
 pr-check-%: pr-copy
 	$(MAKE) --no-print-directory $(PR_VARIABLES) check-$*
 
-# The hand-off scripts read the shift constraints from constraints/, so the views of 1.2 are made in a
-# folder that mirrors the project with the 1.2 copy in that place. The sources that the copies of 1.1
-# and 1.2 are made from are copied, not linked, so that their digests there are those of the project.
-PR_ROOT := $(PR)/root
-PR_ROOT_COPIES := design.json rtl tb model tests
-pr-root:
-	rm -rf $(PR_ROOT) && mkdir -p $(PR_ROOT)/constraints
-	for entry in $(filter-out build constraints $(PR_ROOT_COPIES),$(notdir $(wildcard $(CURDIR)/*))); do \
-	    ln -s $(CURDIR)/$$entry $(PR_ROOT)/$$entry; done
-	cp -r $(PR_ROOT_COPIES) $(PR_ROOT)/
-	ln -s $(abspath build) $(PR_ROOT)/build
-	ln -s $(CURDIR)/constraints/pdnp_func.sdc $(PR_ROOT)/constraints/pdnp_func.sdc
-	ln -s $(CURDIR)/eco/$(PR_NAME)/pdnp_shift.sdc $(PR_ROOT)/constraints/pdnp_shift.sdc
-
-# The layout is made here first, and the stages up to it are never looked at from that folder, whose
-# shift constraints would make every earlier stage of 1.0 and 1.1 out of date.
-PR_FINAL_FILES := $(addprefix $(PR_FINAL),.odb .def .v .spef .gds)
-pr-handoff: pr-copy pr-gds
-	$(MAKE) --no-print-directory pr-root
+# the hand-off views and reports of 1.2, beside its final database
+pr-handoff: pr-copy
 	@mkdir -p $(PR_FLOW)/logs
-	$(MAKE) -C $(PR_ROOT) --no-print-directory $(addprefix -o ,$(PR_FINAL_FILES)) $(PR_VARIABLES) \
-	    HANDOFF_TARGET='make pr-handoff' FINAL_MADE_BY='$(PR_MADE_BY)' \
+	$(MAKE) --no-print-directory $(PR_VARIABLES) HANDOFF_TARGET='make pr-handoff' FINAL_MADE_BY='$(PR_MADE_BY)' \
 	    GDS_MADE_BY='$(PR_MADE_BY) ($(notdir $(PR_FINAL)).gds)' handoff
 
 # the gate's cell and threshold: the memory pins' clock arrival with each candidate in the buffer's place
@@ -175,9 +157,9 @@ pr-view-changes: pr-handoff
 pr-paths: $(PR_FLOW)/reports/pr_paths.txt $(PR_FLOW)/reports/llr_limit_paths.txt
 	grep -h -E '^(database|func|shift)' $^
 
-$(PR_FLOW)/reports/pr_paths.txt: $(PR_FINAL).odb $(PR_FINAL).spef eco/$(PR_NAME)/paths.tcl eco/$(PR_NAME)/pdnp_shift.sdc
+$(PR_FLOW)/reports/pr_paths.txt: $(PR_FINAL).odb $(PR_FINAL).spef eco/$(PR_NAME)/paths.tcl
 	@mkdir -p $(@D)
-	FLOW_BUILD=$(PR_FLOW) PR_PATHS_DATABASE=$(PR_FINAL) PR_PATHS_SHIFT=eco/$(PR_NAME)/pdnp_shift.sdc PR_PATHS_REPORT=$@ \
+	FLOW_BUILD=$(PR_FLOW) PR_PATHS_DATABASE=$(PR_FINAL) PR_PATHS_REPORT=$@ \
 	    $(LAYOUT) eco/$(PR_NAME)/paths.tcl > $(PR_FLOW)/logs/paths.log 2>&1
 
 $(PR_FLOW)/reports/llr_limit_paths.txt: $(PR_START).odb $(PR_START).spef eco/$(PR_NAME)/paths.tcl

@@ -2,7 +2,7 @@ set corners {SS FF}
 source flow/settings.tcl
 read_db $build/19_pr_route.odb
 set ::clock_tree_built 1
-source eco/power_recovery/scenes.tcl
+source flow/scenes.tcl
 
 # fill every free site again, as in the 1.0 final stage
 set fillers {}

@@ -3,7 +3,6 @@ source flow/settings.tcl
 set database $::env(PR_PATHS_DATABASE)
 read_db $database.odb
 set ::clock_tree_built 1
-if {[info exists ::env(PR_PATHS_SHIFT)]} { set shift_constraints $::env(PR_PATHS_SHIFT) }
 source flow/scenes.tcl
 read_spef $database.spef
 set report $::env(PR_PATHS_REPORT)

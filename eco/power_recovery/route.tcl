@@ -2,7 +2,7 @@ set corners {SS FF}
 source flow/settings.tcl
 read_db $build/18_pr_vt.odb
 set ::clock_tree_built 1
-source eco/power_recovery/scenes.tcl
+source flow/scenes.tcl
 source eco/llr_limit/touched.tcl
 
 set block [ord::get_db_block]

@@ -2,7 +2,7 @@ set corners {SS FF}
 source flow/settings.tcl
 read_db $build/17_pr_gates.odb
 set ::clock_tree_built 1
-source eco/power_recovery/scenes.tcl
+source flow/scenes.tcl
 
 # Swaps keep every wire, so the 1.1 parasitics hold for all but the gates' own nets.
 read_spef $::env(PR_START).spef
