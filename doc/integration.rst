@@ -311,3 +311,61 @@ with the same names and reports. The changes it sees in the views are:
 
 A parent that timed release 1.0 should time release 1.1 again with the new views, above all the hold of the wr_out
 loads at FF, whose early arcs are up to 3.3 ps shorter on some bits.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.1 block with less power and the same function, ports, pins, outline, placement, latency and ID
+(version 2). Each coefficient memory's clock now passes a clock gate of its own, enabled by the memory's chip enable,
+so the memories are clocked only in the cycles in which they are accessed (``doc/spec.rst``, Coefficient memory
+clocks). 15,228 cells outside the clock tree and off the port paths moved one threshold up, SLVT to LVT or LVT to
+RVT, in their own footprints.
+
+Power at SS, from the sign-off's power check, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity
+     - Release 1.1
+     - Release 1.2
+   * - Streaming window of the workload run (5,270 to 9,270 ns, 4,000 clk_sym cycles)
+     - 42.07 mW, leakage 1.63 mW (run pr_measure_window)
+     - 39.33 mW, leakage 1.28 mW (run pr_record)
+   * - Whole workload run (120,708 clk_sym cycles, mostly configuration and ring read-back)
+     - 29.53 mW, leakage 1.85 mW (run pr_measure_whole)
+     - PENDING_WHOLE
+
+The SoC should budget the streaming figure for the detector while it reads. Both rest on the typical-only memory
+views and the memories' stated figures, so they are estimates.
+
+The block was changed by an ECO on the routed 1.1 layout. No cell of 1.1 moved, the two memory clock buffers were
+replaced by the gates, and the gates, their two enable cells and eleven nets were added or routed again, so the LEF
+is unchanged from 1.1 (0 pins moved). ``make pr-handoff`` writes the hand-off folder to
+``build/eco/power_recovery/flow/handoff``. The changes seen in the views are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from 1.1
+   * - ``pdnp.gds``, ``pdnp.v``, ``pdnp.spef``
+     - two ICGx8DC_ASAP7_75t_SL gates and two AO21 enables added, two BUFx12f removed, 15,228 cells of another
+       threshold; no cell moved
+   * - ``pdnp.lef``
+     - none in pins, outline or power pins
+   * - ``pdnp_SS.lib``, ``pdnp_FF.lib``
+     - written anew from the 1.2 database. Against the 1.1 views (``make pr-view-changes``, tolerance 2.0 ps at every
+       point of the 1.1 tables) no arc is added, lost or related to another clock, and none moved beyond the
+       tolerance. The largest changes are scan_out[12] clock-to-output, 1.3 ps earlier at SS, and wr_out[14],
+       1.8 ps later at SS and 0.8 ps at FF. The scan_out[12] arc follows the clock arrival at the chain's last
+       flop, five of whose 46 neighbours on the same clk_sym leaf moved from SLVT to LVT and so changed their clock pin
+       load. The cells and wires of the wr_out[14] path are unchanged, but its 43 um wire from the flop to the output
+       runs beside the chip enables' input nets, which were routed again for the new enable cells
+   * - ``pdnp_func.sdc``, ``pdnp_shift.sdc``
+     - the constraints of 1.1, written from the 1.2 database; the memory pins are timed on clk_qtr through the gates
+   * - ``reports/crossings_SS.txt``
+     - the same 8,456 pairs, worst 17.7 ps (17.6 ps in 1.1)
+
+A parent that timed release 1.1 should time release 1.2 again with the new views. The early arcs moved by at most
+1.3 ps, on scan_out[12] at SS, so hold at the parent's ports changes by no more than that.

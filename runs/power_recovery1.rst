@@ -337,3 +337,98 @@ allowance of 8 for hold buffers on the enables, which no stage adds unless hold 
 most 40: the new cells touch 11 nets (the feed net, two gated clocks, two new enables, their four input nets and two
 scan_en nets). In 1.1 the router rerouted 3.4 nets for every net whose wires were taken up (1,533 for 450), which
 gives 37, and the first layout of this ECO (below) rerouted 14 for 7. cells_resized is recorded without a bound.
+
+The ECO run
+-----------
+
+``make pr`` ran the five stages on the 1.1 database with 8 threads in about 4 minutes, 3 of them in the threshold
+stage. The threshold stage timed the layout at SS and FF in both modes on the 1.1 extraction and swapped in rounds,
+each step's cells being those with at least the margin plus the step (150 ps down to 6 ps) of setup slack. After each
+round the slowest swap of the round on every path under the margin went back, and the cells next to such a path where
+none of the round's swaps lay on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rounds
+     - Swapped
+     - Taken back
+     - Kept at the end
+   * - SLVT to LVT, 7 steps
+     - 9,334
+     - 2,623
+     - 6,711
+   * - LVT to RVT, 7 steps (flops left out)
+     - 18,393
+     - 9,873
+     - 8,520
+
+A last pass took back 3 swaps to bring every path to 5.0 ps in the flow, and no swap broke a slew or load limit.
+32,769 cells were candidates: 224 clock-tree cells and 215 cells of the scan_en tree and of the port paths (inputs
+to their first registers, last registers to outputs) were left out. In all 15,228 cells changed threshold: 6,708
+SLVT to LVT and 8,520 LVT to RVT, and the SLVT share fell from 12.7% to 4.4%. ``make pr-vt-gain`` on the kept swaps
+gives 1.45 mW over the window, 0.35 mW of it leakage.
+
+.. image:: ../doc/layout_power_recovery.png
+   :alt: the 1.2 layout by threshold: RVT in blue, LVT in green, SLVT in red, cells moved from SLVT to LVT in amber
+         and from LVT to RVT in light blue, the memories in grey
+
+The SLVT cells that stay (red) lie in the ACS and soft-output columns and the branch-metric array, whose clk_sym paths
+bind; the south centre, where the coefficient bank and LMS engine run on clk_half, is almost all RVT.
+
+In the flow's own timing on the final extraction the worst setup path at SS is 5.0 ps, from ``u_acs/path_metric[85]``
+to ``u_sova/relative[33]`` (clk_sym), against 8.7 ps in 1.1. The price of the recovery is the number of paths near
+their limit (``make pr-paths``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints, flow timing
+     - 1.1
+     - 1.2
+   * - setup at SS (func) under 10 ps
+     - 1
+     - 639
+   * - setup at SS (func) under 20 ps
+     - 30
+     - 1,395
+   * - setup at SS (func) under 50 ps
+     - 692
+     - 1,909
+   * - hold at FF (func) under 20 ps
+     - 468
+     - 356
+   * - hold at FF (shift) under 20 ps
+     - 468
+     - 356
+
+Hold at FF only gained, as the swaps slow data paths.
+
+The memory pins' clock arrives at 220.8 and 220.3 ps at SS and at 133.7 and 133.4 ps at FF, against 220.7 and
+220.9 ps and 133.3 ps in 1.1 on the same extraction (``build/eco/power_recovery/flow/reports/pr_final_clocks.txt``).
+
+What failed on the way
+----------------------
+
+The first layout gave each gate the memory's chip enable itself, after the ``scan_en`` mask, and had the 1.2 shift
+constraints put a clock of ratio one on each gate output, with the gate's own clock input as source. Its first whole
+sign-off run (``build/signoff/pdnp_power_recovery``, stopped) passed every check up to DRC, with 39.33 mW and
+1.28 mW of leakage over the window, but its timing of the shift mode had not ended after 40 minutes, where 1.1 needs
+about 17 for all timing, and it was stopped. The same constraints read into the timer alone never finished either.
+With a source at the clk_sym port or at the clk_qtr gate they were read in a minute, but the memory pins stayed
+unconstrained in shift: the timer held the gate's output at 0, because the enable was held low by the mask and the
+kit's ICG is modelled from its enable alone, whatever the test enable.
+
+The gate now takes the chip enable ahead of the mask. With the clock of ratio one from the clk_sym port, a timing-only
+run of the sign-off (``pr_quick2``, ``--only frozen,constrained,slack,clocks``) passed constrained, slack and clocks
+(setup +10.2 ps at SS, hold +9.9 ps) and failed frozen only because the enable cells were listed as exceptions while
+the logic class accepts them. A fault that took those clocks out of the shift constraints then failed to fail: the
+constrained check still passed (``pr_faults1``), since with a free enable the timer passes clk_qtr through the gate.
+The clocks only cost the memory inputs the common clock path's pessimism, which left their hold in shift at 4.6 ps in
+the flow, so they were removed with the fault, and 1.2 uses the shift constraints of 1.1. Hold at FF in shift is
+11.6 ps in the flow again.
+
+The hand-off with those constraints was made from a folder that mirrored the project with the 1.2 shift constraints
+in ``constraints/``. From there make found the 1.1 route stage out of date, since its inputs include those
+constraints, and ran it again. The database it wrote was byte for byte the one before (same SHA-256), and the stage's
+record was made again from the project. The mirror went with the 1.2 shift constraints.

@@ -29,3 +29,18 @@ pdnp_llr_limit,setup_slack_ns,0.016755
 pdnp_llr_limit,synth_cells,73999
 pdnp_llr_limit,timed_endpoints,26706
 pdnp_llr_limit,wire_length_um,487572
+pdnp_power_recovery,bench_llr_bits_per_cycle,2
+pdnp_power_recovery,bench_sample_to_llr_cycles,22
+pdnp_power_recovery,cell_area_um2,10314.9
+pdnp_power_recovery,core_area_um2,23239.1
+pdnp_power_recovery,die_area_um2,23908
+pdnp_power_recovery,excepted_endpoints,492
+pdnp_power_recovery,exceptions,15
+pdnp_power_recovery,hold_slack_ns,0.011445
+pdnp_power_recovery,max_delays_ns,8.5
+pdnp_power_recovery,period_ns,1
+pdnp_power_recovery,power_mw,39.3312
+pdnp_power_recovery,setup_slack_ns,0.010229
+pdnp_power_recovery,synth_cells,74942
+pdnp_power_recovery,timed_endpoints,26710
+pdnp_power_recovery,wire_length_um,487668

@@ -17,3 +17,14 @@ pr-measure-window: $(PR_MEASURE)/llr_limit_window.toml eco eco-copy
 
 pr-measure-whole: eco eco-copy
 	signoff run signoff/pdnp_llr_limit.toml --only power -j $(THREADS) --out build/signoff/pr_measure_whole
+
+# release 1.2 over the whole workload run, as 1.1 is measured there: its configuration with the limits of 1.1
+$(PR_MEASURE)/power_recovery_whole.toml: signoff/pdnp_power_recovery.toml
+	@mkdir -p $(@D)
+	sed -e 's|^include = "signoff/pdnp_power_recovery.limits.toml"|include = "signoff/pdnp_llr_limit.limits.toml"|' \
+	    -e '/^\[\[goal\]\]/,$$d' $< > $@
+	grep -q 'pdnp_llr_limit.limits.toml' $@
+
+.PHONY: pr-measure-final-whole
+pr-measure-final-whole: $(PR_MEASURE)/power_recovery_whole.toml
+	signoff run $< --only power -j $(THREADS) --out build/signoff/pr_measure_final_whole
