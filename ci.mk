@@ -82,7 +82,7 @@ signoff-llr-limit: eco eco-handoff
 
 # release 1.2, the power recovery ECO on the routed 1.1 database
 .PHONY: signoff-power-recovery
-signoff-power-recovery: pr pr-handoff
+signoff-power-recovery: pr-synth pr pr-handoff
 	signoff run signoff/pdnp_power_recovery.toml -j $(THREADS) --out build/signoff/pdnp_power_recovery
 	$(MAKE) --no-print-directory pr-checks
 	$(MAKE) --no-print-directory pr-equiv-final
