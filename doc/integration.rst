@@ -334,7 +334,7 @@ Power at SS, from the sign-off's power check, is:
      - 39.33 mW, leakage 1.28 mW (run pr_record)
    * - Whole workload run (120,708 clk_sym cycles, mostly configuration and ring read-back)
      - 29.53 mW, leakage 1.85 mW (run pr_measure_whole)
-     - PENDING_WHOLE
+     - 27.22 mW, leakage 1.41 mW (run pr_measure_final_whole)
 
 The SoC should budget the streaming figure for the detector while it reads. Both rest on the typical-only memory
 views and the memories' stated figures, so they are estimates.

@@ -407,6 +407,57 @@ Hold at FF only gained, as the swaps slow data paths.
 The memory pins' clock arrives at 220.8 and 220.3 ps at SS and at 133.7 and 133.4 ps at FF, against 220.7 and
 220.9 ps and 133.3 ps in 1.1 on the same extraction (``build/eco/power_recovery/flow/reports/pr_final_clocks.txt``).
 
+Result over the window
+----------------------
+
+Run ``pr_record`` (``signoff run signoff/pdnp_power_recovery.toml -j 8 --record``, signoff 1.6d) gave SIGNOFF PASS
+with 30 checks on the 1.2 layout, and wrote its 15 main figures to ``runs/signoff.csv``. ``make pr-breakdown-final``
+breaks its power down and finds every figure of its report again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS over the window, mW
+     - 1.1 (pr_measure_window)
+     - 1.2 (pr_record)
+     - Change
+   * - memories, with the stated 5.60
+     - 13.12
+     - 11.78
+     - -1.35
+   * - registers
+     - 8.53
+     - 8.16
+     - -0.37
+   * - logic
+     - 17.95
+     - 16.94
+     - -1.01
+   * - clock tree
+     - 2.47
+     - 2.46
+     - -0.01
+   * - all
+     - 42.07
+     - 39.33
+     - -2.74
+   * - internal, switching, leakage
+     - 22.58, 12.26, 1.63
+     - 20.25, 12.19, 1.28
+     - -2.33, -0.07, -0.35
+
+The gates took exactly the two memories' clock-pin power (1.345 mW expected), and the threshold swaps 1.39 mW against
+1.45 mW expected by ``make pr-vt-gain``, which takes switching power as unchanged. Both goals hold: 39.33 mW against
+40.0 and 1.28 mW of leakage against 1.35. The SLVT cells left draw 2.86 mW (8.13 in 1.1). The goals of the ECO hold
+too: 0 cells moved, 4 added (the two gates and their enables), 2 removed (the buffers), 18 nets rerouted (bound 40)
+and 15,228 resized. Setup at SS is +10.2 ps (16.8 in 1.1), as the margin's derivation expected, and hold at FF
++11.4 ps (11.5). The static drop at the window's power is 0.49% at SS.
+
+Over the whole workload run the 1.2 layout draws 27.22 mW with 1.41 mW of leakage (run ``pr_measure_final_whole``,
+``make pr-measure-final-whole``: the 1.2 configuration with the limits of 1.1, power check only), against 29.53 mW
+and 1.85 mW for 1.1. The gates save the same 1.35 mW there, since the coefficient memories' chip enables are low
+almost throughout the run too.
+
 What failed on the way
 ----------------------
 

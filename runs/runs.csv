@@ -26,3 +26,13 @@ release4,signoff release,16.8,0.0,11.5,0,0,10314,69e62ef,signoff run signoff/pdn
 release5,signoff release,16.8,0.0,11.5,0,0,10293,69e62ef,signoff run signoff/pdnp.toml --release on the clean4 build: SIGNOFF PASS 30 checks with lock; 5 of 5 faults caught
 view1,views,,,,,,,1141ec6,make eco-view-changes on the clean4 build: no arc of the 1.1 views lost or re-related; wr_out clock-to-output +9.5 to -8.2 ps at SS and +3.8 to -3.3 ps at FF
 drc_seeds1,signoff drc,,,,,0,10314,341aeab,signoff --only drc on the ECO layout (clean4 build) with seeds 1 to 18: all pass; with the default draw about 218 of 252 windows judged and 46 of the 48 windows holding new cells
+pr_measure_window,signoff power,16.8,0.0,11.5,0,0,10314,2bc4630,release 1.1 over the streaming window 5270 to 9270 ns (make pr-measure-window): 42.07 mW at SS; leakage 1.63 mW
+pr_measure_whole,signoff power,16.8,0.0,11.5,0,0,10314,2bc4630,release 1.1 over the whole workload run (make pr-measure-whole): 29.53 mW at SS; leakage 1.85 mW
+pr_first,signoff,,,,0,0,10303,3151cef,first 1.2 layout (gate enable after the scan_en mask; shift clocks sourced at the gates): checks up to DRC passed with 39.33 mW over the window; shift timing unfinished after 40 min and stopped
+pr_quick2,signoff timing,10.2,0.0,9.9,0,,10303,241d1ba,signoff --only frozen constrained slack clocks on the layout with the unmasked gate enable: constrained slack clocks pass; frozen failed on two unmatched exception names
+pr_faults1,signoff faults,,,,,,10303,7bfcd91,signoff --only frozen faults: the fault without the gates' shift clocks did not fail constrained; the clocks were then removed
+pr_record,signoff,10.2,0.0,11.4,0,0,10315,8fbd1b4,signoff run signoff/pdnp_power_recovery.toml --record on the 1.2 layout: SIGNOFF PASS 30 checks; 39.33 mW and 1.28 mW leakage over the window; 4 cells added 0 moved 18 nets rerouted 15228 resized
+pr_measure_final_whole,signoff power,,,,,,10315,6de2a9f,release 1.2 over the whole workload run (make pr-measure-final-whole): 27.22 mW at SS; leakage 1.41 mW
+pr_drc_seed1,signoff drc,,,,,0,10315,6de2a9f,signoff --only drc --seed 1 on the 1.2 layout: pass; 51 of 252 windows
+pr_drc_seeds2to4,signoff drc,,,,,0,10315,6de2a9f,signoff --only drc --seeds 2 3 4 on the 1.2 layout: all pass; 51 of 252 windows each
+clean6,signoff,10.2,0.0,11.4,0,0,10315,f809360,make signoff from a clean clone of 6de2a9f: SIGNOFF PASS pdnp and pdnp_llr_limit with record; stopped at 1.2 for lack of pr-synth; make signoff-power-recovery at f809360 in the same clone: SIGNOFF PASS pdnp_power_recovery with record; own checks pass; EQUIVALENT; views within 2.0 ps
