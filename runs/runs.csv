@@ -36,3 +36,5 @@ pr_measure_final_whole,signoff power,,,,,,10315,6de2a9f,release 1.2 over the who
 pr_drc_seed1,signoff drc,,,,,0,10315,6de2a9f,signoff --only drc --seed 1 on the 1.2 layout: pass; 51 of 252 windows
 pr_drc_seeds2to4,signoff drc,,,,,0,10315,6de2a9f,signoff --only drc --seeds 2 3 4 on the 1.2 layout: all pass; 51 of 252 windows each
 clean6,signoff,10.2,0.0,11.4,0,0,10315,f809360,make signoff from a clean clone of 6de2a9f: SIGNOFF PASS pdnp and pdnp_llr_limit with record; stopped at 1.2 for lack of pr-synth; make signoff-power-recovery at f809360 in the same clone: SIGNOFF PASS pdnp_power_recovery with record; own checks pass; EQUIVALENT; views within 2.0 ps
+release6,signoff release,10.2,0.0,11.4,0,0,10315,0e332e8,signoff run signoff/pdnp_power_recovery.toml --release on the clean6 build: SIGNOFF FAIL; 30 checks pass with lock and record; fault pr_ir_drop_hot_memories failed without the fault (its copy lacked start_status.txt, over 1 MB, which the route stage reads)
+ci8,ci,,,,,,,0e332e8,.ci/run on a clean clone with an empty HOME: 10 targets pass in 13 min 40 s

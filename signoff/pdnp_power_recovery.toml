@@ -172,7 +172,8 @@ name = "pr_ir_drop_hot_memories"
 patch = "tests/cases/checks/ir_drop_hot_memories.patch"
 command = "make pr-check-ir"
 says = "FAIL static IR drop on VDD at FF"
-# the activity run depends on the stages of both ECOs, so their databases and the three syntheses come along
+# the activity run depends on the stages of both ECOs, so their databases, the start cells' status that the route
+# stage reads (over 1 MB, so not copied unless listed) and the three syntheses come along
 needs = ["build/flow/11_final.odb", "build/flow/11_final.def", "build/flow/synth/pdnp.v",
          "build/eco/llr_limit/flow/synth/pdnp.v", "build/eco/llr_limit/flow/12_eco_insert.odb",
          "build/eco/llr_limit/flow/13_eco_route.odb", "build/eco/llr_limit/flow/14_eco_repair.odb",
@@ -180,7 +181,8 @@ needs = ["build/flow/11_final.odb", "build/flow/11_final.def", "build/flow/synth
          "build/eco/llr_limit/flow/15_eco_final.v", "build/eco/llr_limit/flow/15_eco_final.spef",
          "build/eco/power_recovery/flow/synth/pdnp.v", "build/eco/power_recovery/flow/16_pr_prep.odb",
          "build/eco/power_recovery/flow/17_pr_gates.odb", "build/eco/power_recovery/flow/18_pr_vt.odb",
-         "build/eco/power_recovery/flow/19_pr_route.odb", "build/eco/power_recovery/flow/20_pr_final.odb",
+         "build/eco/power_recovery/flow/start_status.txt", "build/eco/power_recovery/flow/19_pr_route.odb",
+         "build/eco/power_recovery/flow/19_pr_route.def", "build/eco/power_recovery/flow/20_pr_final.odb",
          "build/eco/power_recovery/flow/20_pr_final.def", "build/eco/power_recovery/flow/20_pr_final.v",
          "build/eco/power_recovery/flow/20_pr_final.spef"]
 release = true
