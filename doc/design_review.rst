@@ -204,7 +204,9 @@ The rows below are the faults found in its plan.
      - The gate replaces the memory's own clock buffer on the same feed net, as an ICGx8DC_ASAP7_75t_SL. The
        arrival at the memory clock pin was estimated on placement parasitics at 234.5 ps (234.9 ps in 1.1) at SS and
        143.6 ps (143.4 ps in 1.1) at FF (``make pr-gate-choice``).
-     - the own skew, insertion delay and crossing checks on the 1.2 layout at SS and FF; sign-off hold slack at FF
+     - the own skew, insertion delay and crossing checks on the 1.2 layout at SS and FF (``make pr-checks``, run
+       clean6: clk_qtr skew 32.9 ps, crossings 17.7 and 9.0 ps); sign-off hold slack at FF (+11.4 ps, runs pr_record
+       and clean6)
    * - P2
      - In shift the timer passes no edge through a gate whose test enable is held at 1, so the memory clock pins
        would be unclocked.
@@ -214,7 +216,7 @@ The rows below are the faults found in its plan.
        the gate takes the chip enable ahead of that mask (one AO21 on the inputs of the chip enable's AO32 in the
        layout), which is the same in every functional cycle. The memory pins are then timed on clk_qtr through the
        gate in shift with the shift constraints of 1.1, and no generated clock is needed.
-     - sign-off constrained and slack checks in shift mode
+     - sign-off constrained and slack checks in shift mode (runs pr_quick2, pr_record and clean6)
    * - P3
      - Power taken over the whole workload run (120,708 clk_sym cycles, of which about 4,032 stream) is mostly that
        of an idle block. Judged that way, gating the statistics memories would save power that never appears while
@@ -222,4 +224,4 @@ The rows below are the faults found in its plan.
      - medium
      - Power and every gating decision are judged over the streaming window of the locked limits. The statistics
        memories stay ungated.
-     - sign-off power over the window; run record ``runs/power_recovery1.rst``
+     - sign-off power over the window (39.33 mW, runs pr_record and clean6); run record ``runs/power_recovery1.rst``

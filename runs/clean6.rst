@@ -30,3 +30,9 @@ stages up to date, and gave:
 The run is therefore not one uninterrupted ``make signoff`` of a single commit: releases 1.0 and 1.1 come from the
 clean checkout of 6de2a9f, and release 1.2 from the same clone at f809360, which differs from 6de2a9f only in that
 prerequisite. An uninterrupted run of f809360 or later has not been made.
+
+``signoff run signoff/pdnp_power_recovery.toml --release`` then ran in the developers' checkout on the clean6 build.
+Run release6 (commit 0e332e8) passed 30 checks, lock and record included, and failed on the IR fault: without the
+fault, ``make pr-check-ir`` failed in the fault's copy, which lacked the start cells' status file that the 1.2 route
+stage reads, a built file over 1 MB. With that file and the routed DEF of that stage in the fault's needs, run
+release7 at commit 9af82fd gave SIGNOFF PASS with 31 checks and 3 of 3 faults caught. That commit is release 1.2.

@@ -38,3 +38,5 @@ pr_drc_seeds2to4,signoff drc,,,,,0,10315,6de2a9f,signoff --only drc --seeds 2 3 
 clean6,signoff,10.2,0.0,11.4,0,0,10315,f809360,make signoff from a clean clone of 6de2a9f: SIGNOFF PASS pdnp and pdnp_llr_limit with record; stopped at 1.2 for lack of pr-synth; make signoff-power-recovery at f809360 in the same clone: SIGNOFF PASS pdnp_power_recovery with record; own checks pass; EQUIVALENT; views within 2.0 ps
 release6,signoff release,10.2,0.0,11.4,0,0,10315,0e332e8,signoff run signoff/pdnp_power_recovery.toml --release on the clean6 build: SIGNOFF FAIL; 30 checks pass with lock and record; fault pr_ir_drop_hot_memories failed without the fault (its copy lacked start_status.txt, over 1 MB, which the route stage reads)
 ci8,ci,,,,,,,0e332e8,.ci/run on a clean clone with an empty HOME: 10 targets pass in 13 min 40 s
+release7,signoff release,10.2,0.0,11.4,0,0,10315,9af82fd,signoff run signoff/pdnp_power_recovery.toml --release on the clean6 build with a clean checkout: SIGNOFF PASS 31 checks with lock and record; 3 of 3 faults caught; release 1.2
+ci9,ci,,,,,,,9af82fd,.ci/run on a clean clone with an empty HOME: 10 targets pass in 10 min 42 s
