@@ -40,3 +40,8 @@ release6,signoff release,10.2,0.0,11.4,0,0,10315,0e332e8,signoff run signoff/pdn
 ci8,ci,,,,,,,0e332e8,.ci/run on a clean clone with an empty HOME: 10 targets pass in 13 min 40 s
 release7,signoff release,10.2,0.0,11.4,0,0,10315,9af82fd,signoff run signoff/pdnp_power_recovery.toml --release on the clean6 build with a clean checkout: SIGNOFF PASS 31 checks with lock and record; 3 of 3 faults caught; release 1.2
 ci9,ci,,,,,,,9af82fd,.ci/run on a clean clone with an empty HOME: 10 targets pass in 10 min 42 s
+ci10,ci,,,,,,,99d6ea0,.ci/run on a clean clone with an empty HOME: 10 targets pass in 11 min 10 s
+clean7,signoff,10.2,0.0,11.4,0,0,10315,99d6ea0,make signoff once without a stop from a clean clone with an empty HOME in 78 min: SIGNOFF PASS pdnp and pdnp_llr_limit and pdnp_power_recovery each with record; own checks on all three layouts pass; EQUIVALENT thrice; views within 2.0 ps of 1.1
+release8,signoff release,10.2,0.0,11.4,0,0,10315,99d6ea0,signoff run signoff/pdnp_power_recovery.toml --release on the clean7 build with a clean checkout: SIGNOFF PASS 31 checks with lock and record; 3 of 3 faults caught
+pr_drc_seeds5to18,signoff drc,,,,,0,10315,99d6ea0,signoff --only drc --seed 5 to 18 on the 1.2 layout (clean6 build): all pass; with the default draw and seeds 1 to 4 about 204 to 210 of 252 windows judged
+pr_drc_seeds1to4_redo,signoff drc,,,,,0,10315,f809360,signoff --only drc --seed 1 to 4 again in the clean6 clone to count their windows: all pass
