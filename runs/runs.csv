@@ -45,3 +45,4 @@ clean7,signoff,10.2,0.0,11.4,0,0,10315,99d6ea0,make signoff once without a stop 
 release8,signoff release,10.2,0.0,11.4,0,0,10315,99d6ea0,signoff run signoff/pdnp_power_recovery.toml --release on the clean7 build with a clean checkout: SIGNOFF PASS 31 checks with lock and record; 3 of 3 faults caught
 pr_drc_seeds5to18,signoff drc,,,,,0,10315,99d6ea0,signoff --only drc --seed 5 to 18 on the 1.2 layout (clean6 build): all pass; with the default draw and seeds 1 to 4 about 204 to 210 of 252 windows judged
 pr_drc_seeds1to4_redo,signoff drc,,,,,0,10315,f809360,signoff --only drc --seed 1 to 4 again in the clean6 clone to count their windows: all pass
+pr_measure_final_whole2,signoff power,,,,,,10315,49a753d,make pr-measure-final-whole on the clean7 build: 27.22 mW at SS over the whole workload run as before; the coefficient memories' gate enables and gate outputs show no transition over the whole run
