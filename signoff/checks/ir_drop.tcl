@@ -91,7 +91,10 @@ proc read_activity {file scope} {
     if {![regexp {\(TIMESCALE\s+1\s+ps\)} $text]} { error "$file: time scale is not 1 ps" }
     set start [string first "(INSTANCE [lindex $scope end]" $text]
     if {$start < 0} { error "$file: no instance [lindex $scope end]" }
-    set periods [expr {$duration / 1000.0}]
+    # cycles of clk_sym as the constraints give its period, in ps as the activity file's time scale
+    set period [get_property [get_clocks clk_sym] period]
+    if {!($period > 100.0 && $period < 10000.0)} { error "clk_sym period $period is not in ps" }
+    set periods [expr {$duration / $period}]
     set nets 0
     set unmatched 0
     # only the nets of the block itself, not those inside the memories' models
@@ -116,7 +119,7 @@ proc read_activity {file scope} {
         set duty [expr {$low + $high ? double($high) / ($low + $high) : 0.5}]
         set_power_activity -pins $pins -activity [expr {$toggles / $periods}] -duty $duty -clock clk_sym
     }
-    puts [format "CHECK activity of %d nets over %.0f clk_sym cycles, %d not in the layout netlist" $nets $periods $unmatched]
+    puts [format "CHECK activity of %d nets over %.0f clk_sym cycles of %.0f ps, %d not in the layout netlist" $nets $periods $period $unmatched]
     if {$nets < 1000 || $unmatched > 0.01 * $nets} { error "$file: $unmatched of $nets nets not found" }
 }
 read_activity $activity {pdnp_tb dut}
