@@ -176,3 +176,4 @@ include eco/llr_limit/checks.mk
 include eco/power_recovery/eco.mk
 include eco/power_recovery/measure.mk
 include eco/power_recovery/power.mk
+include speed_grade/grade.mk

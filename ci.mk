@@ -6,7 +6,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The source checks of releases 1.0 and 1.1 (ci-signoff, ci-eco) run only in make signoff, inside the
 # whole sign-off run of each release. Their sources are frozen, and with them CI would take about 27 minutes.
-CI_STEPS = ci-model ci-eco-model ci-pr-model ci-pr place ci-audit ci-audit-cases ci-layout ci-early equiv
+CI_STEPS = ci-model ci-eco-model ci-pr-model ci-pr place ci-audit ci-audit-cases ci-layout ci-early equiv sg-ci
 
 ci:
 	@passed=0; failed=0; \
@@ -71,6 +71,7 @@ signoff: gds handoff final_picture path_classes
 	$(MAKE) --no-print-directory equiv-final
 	$(MAKE) --no-print-directory signoff-llr-limit
 	$(MAKE) --no-print-directory signoff-power-recovery
+	$(MAKE) --no-print-directory signoff-speed-grade
 
 # release 1.1, the ECO on the routed 1.0 database
 .PHONY: signoff-llr-limit

@@ -1,0 +1,108 @@
+# release 1.3: the 1.1 GHz speed grade, the function of release 1.2 implemented again from RTL to GDS
+# with clk_sym at 0.908 ns
+#
+# The grade is built in a copy laid out like the project's root (build/speed_grade): the twice-patched
+# sources of release 1.2, the flow and the checks, with the grade's constraints and layout scripts over
+# them. The flow runs inside the copy unchanged, in its own build folder, so that
+# rtl/, tb/, model/, constraints/, flow/ and eco/ read exactly as before to releases 1.0 to 1.2.
+SG_NAME := speed_grade
+SG := build/$(SG_NAME)
+SG_PERIOD := 0.908
+# the copy's own build folder, as seen from the project's root
+SG_FLOW := $(SG)/build/flow
+SG_FINAL := $(SG_FLOW)/11_final
+# the grade's sources: those of release 1.2, then the grade's own combinational patch, if any
+SG_PATCHES := $(PR_PATCHES) $(wildcard speed_grade/rtl.patch)
+# the flow and checks, copied as they are, then the grade's files over them
+SG_TREE := Makefile ci.mk $(wildcard doc/*.rst) signoff/pdnp_speed_grade.limits.toml $(shell find tools flow signoff/checks eco constraints -type f -not -name '*.pyc' 2>/dev/null | sort)
+SG_OVER := $(shell find speed_grade -type f 2>/dev/null | sort)
+
+.PHONY: sg-copy sg
+
+define sg_digest
+$(SG)/digest/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# The sign-off runs the bench from the project's root, where it reads the cases of the 1.1 copy.
+sg-copy: $(SG)/design.json eco-copy
+
+$(eval $(call sg_digest,copy,$(ECO_SOURCES) $(SG_PATCHES) $(SG_TREE) $(SG_OVER)))
+
+# Synthesis runs the block's own script (tools/synth.tcl) on the copy's sources with the grade's constraints.
+# The copy's build folder stays: each stage inside it reruns only when its own inputs change.
+$(SG)/design.json: $(SG)/digest/copy
+	cd $(SG) 2>/dev/null && rm -rf design.json signoff_design.json rtl tb model tests tools flow signoff eco constraints doc speed_grade Makefile ci.mk; true
+	mkdir -p $(SG)/doc $(SG)/signoff
+	cp -r design.json rtl tb model tests tools flow eco constraints speed_grade Makefile ci.mk $(SG)/
+	cp -r signoff/checks signoff/pdnp_speed_grade.limits.toml $(SG)/signoff/
+	cp doc/*.rst $(SG)/doc/
+	# The locked bench of release 1.1 reads its cases from build/eco/llr_limit/tests/cases, below the folder
+	# that it runs in: the copy's own cases stand there for the runs made inside the copy.
+	rm -rf $(SG)/build/eco/llr_limit/tests && mkdir -p $(SG)/build/eco/llr_limit/tests && cp -r $(SG)/tests/cases $(SG)/build/eco/llr_limit/tests/
+	for patch in $(SG_PATCHES); do patch -d $(SG) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	cp speed_grade/constraints/* $(SG)/constraints/
+	if [ -n "$$(ls speed_grade/flow)" ]; then cp speed_grade/flow/* $(SG)/flow/; fi
+	python3 speed_grade/copy.py $(SG) $(SG_PERIOD)
+
+# any target of the flow or of the checks, run inside the copy: make sg-place, make sg-checks, ...
+# The drop check at FF takes its memory powers and limit from the grade's limits.
+sg-%: sg-copy
+	CHECK_LIMITS=signoff/pdnp_speed_grade.limits.toml $(MAKE) --no-print-directory -C $(SG) $*
+
+# the grade's flow, its hand-off and its checks, as the block's own targets do them
+.PHONY: signoff-speed-grade sg-breakdown sg-measure-whole sg-ci
+SG_RUN := build/signoff/pdnp_speed_grade
+signoff-speed-grade: sg-gds sg-handoff sg-final_picture sg-path_classes
+	signoff run signoff/pdnp_speed_grade.toml -j $(THREADS) --out $(SG_RUN)
+	$(MAKE) --no-print-directory sg-checks
+	$(MAKE) --no-print-directory sg-check-pin-order
+	$(MAKE) --no-print-directory sg-check-pin-order-fail
+	$(MAKE) --no-print-directory sg-equiv-final
+	$(MAKE) --no-print-directory sg-breakdown
+
+# power over the streaming window by unit, group, threshold and kind, from the grade's sign-off run
+SG_MEASURE := $(SG)/measure
+sg-breakdown:
+	$(call pr_breakdown,$(SG_RUN),$(SG_FINAL).def,signoff/pdnp_speed_grade.limits.toml,$(SG_MEASURE)/final_breakdown.txt,\
+	    signoff run signoff/pdnp_speed_grade.toml)
+
+# power over the whole workload run, as release 1.2 is measured there (make pr-measure-final-whole): the
+# grade's configuration with the limits of release 1.1, which set no window, and its faults left out
+$(SG_MEASURE)/speed_grade_whole.toml: signoff/pdnp_speed_grade.toml
+	@mkdir -p $(@D)
+	sed -e 's|^include = "signoff/pdnp_speed_grade.limits.toml"|include = "signoff/pdnp_llr_limit.limits.toml"|' \
+	    -e '/^# the project.s own checks/,$$d' $< > $@
+	grep -q 'pdnp_llr_limit.limits.toml' $@
+	! grep -q '^\[\[fault\]\]' $@
+
+sg-measure-whole: $(SG_MEASURE)/speed_grade_whole.toml sg-gds
+	signoff run $< --only power -j $(THREADS) --out build/signoff/sg_measure_whole
+	$(call pr_breakdown,build/signoff/sg_measure_whole,$(SG_FINAL).def,signoff/pdnp_llr_limit.limits.toml,\
+	    $(SG_MEASURE)/whole_breakdown.txt,make sg-measure-whole)
+
+# CI of the grade: its sources' checks, its flow through placement with the constraint audit, the early
+# sign-off on its placed DEF and the proof of its placed netlist. The copy's CI targets see the grade's
+# constraints and flow.
+sg-ci: sg-copy
+	signoff run signoff/pdnp_speed_grade.toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_speed_grade
+	$(MAKE) --no-print-directory sg-place
+	$(MAKE) --no-print-directory sg-ci-audit
+	$(MAKE) --no-print-directory sg-ci-audit-cases
+	signoff run signoff/pdnp_speed_grade.toml --early $(SG_FLOW)/6_place_detail.def -j $(SIGNOFF_JOBS) --out build/signoff/sg_early
+	$(MAKE) --no-print-directory sg-equiv
+
+# signal pins on the edges and in the order of release 1.2, and the same check on a layout with two pins exchanged
+.PHONY: sg-check-pin-order sg-check-pin-order-fail
+SG_PIN_REFERENCE := $(PR_FLOW)/20_pr_final.def
+sg-check-pin-order:
+	python3 speed_grade/pin_order.py --layout $(SG_FINAL).def --reference $(SG_PIN_REFERENCE)
+
+sg-check-pin-order-fail:
+	@mkdir -p $(SG)/checks_bad
+	sed -f tests/cases/checks/pin_order_swapped.sed $(SG_FINAL).def > $(SG)/checks_bad/pin_order_swapped.def
+	@if python3 speed_grade/pin_order.py --layout $(SG)/checks_bad/pin_order_swapped.def --reference $(SG_PIN_REFERENCE) \
+	    > $(SG)/checks_bad/pin_order.log; then echo "FAIL pin order: the check passed two exchanged pins"; exit 1; fi
+	grep -q 'FAIL east edge: pin' $(SG)/checks_bad/pin_order.log && grep 'FAIL east edge' $(SG)/checks_bad/pin_order.log
