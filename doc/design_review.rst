@@ -225,3 +225,55 @@ The rows below are the faults found in its plan.
      - Power and every gating decision are judged over the streaming window of the locked limits. The statistics
        memories stay ungated.
      - sign-off power over the window (39.33 mW, runs pr_record and clean6); run record ``runs/power_recovery1.rst``
+
+Review of release 1.3
+---------------------
+
+Release 1.3 implements the function of release 1.2 again from synthesis to GDS with clk_sym at 0.908 ns
+(``runs/speed_grade1.rst``). The rows below are the faults found in its plan. "Covered by" names the run or test
+that judged each fix on the grade's layout; the figures of the final layout are those of runs clean8 and clean8b
+(``runs/clean8.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The plan's baseline left out two classes that fail at the new period: clk_half into clk_sym
+       (u_bank/field_q to u_bank/active, 64.6 ps at 1.0 ns, about -24 ps at 0.908 ns) and the LLR cone of 1.1 and
+       1.2 (19.2 ps on the 1.1 layout, about -70 ps).
+     - high
+     - Six classes with their deficits, the LLR cone a class of its own in ``flow/path_classes.tcl``; lever 1 names
+       the LLR cone's minimum and the bank's derivation. Synthesized and placed at 0.908 ns from the start, every
+       class was positive at the first placement (clk_half into clk_sym +93.2 ps, LLR cone +38.5 ps), so no RTL
+       patch and no useful skew were needed.
+     - the worst path of each class at placement (run sg_place1) and on the final layout (``make sg-path_classes``,
+       run clean8); the own crossing check (``make sg-checks``, run clean8b)
+   * - T2
+     - The block's clock-tree stage finds no register leaf on a coefficient memory's clock net, which the memory's
+       gate drives alone, and stops; left on the stock gate the memory pin would be about 105 ps late at SS.
+     - medium
+     - ``speed_grade/flow/cts.tcl`` keeps each gate as its memory's clock driver, fed beside the nearest clk_qtr
+       leaf, and chooses its cell among twelve by the memory pin's arrival against that leaf's registers at SS and
+       FF (``reports/cts_gate_choice.txt``).
+     - own skew, insertion and crossing checks at SS and FF and sign-off hold at FF (``make sg-checks``, run clean8b, and the
+       grade's sign-off, run clean8)
+   * - T3
+     - With no power goal the grade could spend the SoC's detector budget unbounded.
+     - medium
+     - A goal of 46.0 mW over the streaming window at SS; leakage and every group reported against 1.2
+       (``make sg-breakdown``).
+     - sign-off power and goals (run clean8); ``runs/speed_grade1.rst``
+   * - T4
+     - At 0.909 ns the bench's 1 ps precision gives a 0.910 ns clock, and the window taken at 0.909 ns starts before
+       the pipeline is full.
+     - low
+     - clk_sym is 0.908 ns, and the window is 5,266 to 8,898 ns. The plan's statement that all bench runs pass at
+       0.908 ns holds for the eleven runs of 1.0, not for run ``test=limit`` of the 1.1 bench, which fails there
+       (``tb/pending``, ``runs/speed_grade1.rst``).
+     - the grade's bench check and sign-off power over the window (run clean8)

@@ -369,3 +369,61 @@ is unchanged from 1.1 (0 pins moved). ``make pr-handoff`` writes the hand-off fo
 
 A parent that timed release 1.1 should time release 1.2 again with the new views. The early arcs moved by at most
 1.3 ps, on scan_out[12] at SS, so hold at the parent's ports changes by no more than that.
+
+Release 1.3: the 1.1 GHz speed grade
+------------------------------------
+
+Release 1.3 is the block of release 1.2 (same RTL, function, ports, registers, latency and ID version 2), laid out
+again from synthesis for clk_sym at 0.908 ns (1.101 GHz, 2.2 Gb/s), with clk_half at 1.816 ns and clk_qtr at
+3.632 ns from the same divider. clk_wr, clk_ring and scan shift are unchanged. It is not signed off: the locked
+bench's run ``test=limit`` of release 1.1 fails at 0.908 ns for a reason of the bench's own timing, and so coverage
+and mutants cannot run at the grade's period (README, section Release 1.3). Every layout target is met. The figures
+below are those of runs clean8 and clean8b (``runs/clean8.rst``) unless another run is named.
+
+``make sg-handoff`` writes the hand-off folder to ``build/speed_grade/build/flow/handoff``, with the same files as
+the block's (GDS, LEF, Liberty at SS and FF, netlist, SPEF, standalone constraints of both modes, the timing,
+interface, clock, crossing, reset and scan reports and the manifest).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - Die
+     - 176.040 x 135.810 um (23,908 um2)
+     - 179.604 x 138.780 um (24,925 um2): a 1.3:1 core at 52% starting utilization of the grade's own netlist
+   * - Signal pins
+     - 377, on M4 and M5 at the west, east and north edges, the pass-through bus on M7 north and south
+     - the same 377 pins on the same edges, layers and in the same order along each edge (``make
+       sg-check-pin-order``), at positions scaled to the larger die by the pin placer's own slots. The LLR pins span
+       63.3 to 68.5 um of the east edge, the sample pins and the scan and ring pins keep their shares of the west edge
+   * - Supply
+     - M9 straps at 10.8 um, M5 at 2.16 um, M6 at 5.4 um
+     - M9 straps at 10.8 um as before; inside, M5 straps at 1.62 um and M6 at 2.7 um
+   * - Power at SS over the streaming window
+     - 39.33 mW (5,270 to 9,270 ns at 1.0 ns), leakage 1.28 mW
+     - 45.65 mW (5,266 to 8,898 ns at 0.908 ns), leakage 1.74 mW; goal 46.0 mW
+   * - Power at SS over the whole workload run
+     - 27.22 mW, leakage 1.41 mW (run pr_measure_final_whole2)
+     - 29.88 mW, leakage 2.00 mW (run sg_measure_whole, ``make sg-measure-whole``)
+   * - Samples in, setup and hold at SS (budget 450 ps)
+     - +301.2 ps, +69.1 ps
+     - +193.5 ps, +94.2 ps
+   * - LLRs out, setup and hold at SS (budget 500 ps)
+     - +291.8 ps, +82.8 ps
+     - +197.2 ps, +71.6 ps
+   * - Pass-through in and out, setup at SS
+     - +862.9 ps, +693.5 ps
+     - +850.0 ps, +681.1 ps
+
+The SoC should budget the streaming figure for the detector while it reads at 2.2 Gb/s. The power and the memory paths
+rest on the memories' typical-only views and stated figures, so they are estimates.
+
+The timing views are written anew from the grade's database, one corner a session, from constraints without a driving
+cell, and define clk_sym at 908 ps with the divided clocks as its generated clocks. They hold the same 2,158 arcs as
+those of 1.2, and the hand-off check finds each within 0.84 ps (SS) and 0.45 ps (FF) of the block as routed. The
+grade's arcs differ from 1.2's in value throughout, since cells, placement and tree were built anew, and their tables
+span other input slews and loads, so the arc-by-arc comparison that 1.1 and 1.2 had against their predecessors
+(``flow/view_changes.py``) stops at the first table point outside the new axis and was not made. A parent moving
+from 1.2 to 1.3 times the block again with the new views and the new outline, and keeps the pins' order.

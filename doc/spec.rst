@@ -636,3 +636,49 @@ Hold is repaired with a margin beyond the 8 ps uncertainty at each stage that ch
 5 ps at global routing and 12 ps on the routed database. The routed stage pads most, because detailed routing took
 about 5 ps of the global-route margin and the routes of the repaired nets change once more. The shortest hold paths
 are the scan joins from one flop to the next, whose SI hold check holds in both modes.
+
+Speed grade at 1.1 GHz (release 1.3)
+------------------------------------
+
+Release 1.3 is the block of release 1.2, with the same RTL, function, ports, registers, latency and ID (version 2),
+implemented again from synthesis to GDS for a clk_sym of 0.908 ns (1.101 GHz), so that it delivers 2.2 Gb/s. The
+period is 0.908 ns because the bench's precision of 1 ps makes its half period of 454 ps exact. clk_half and clk_qtr
+run at 1.816 ns and 3.632 ns from the same clock gates; clk_wr and clk_ring, and scan shift at 100 MHz, are as
+above. No cycle of behaviour changes at any port or register, and no register is added, removed or retimed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clk_sym
+     - clk_half
+     - clk_qtr
+     - clk_wr
+     - clk_ring
+   * - Period
+     - 908 ps
+     - 1,816 ps
+     - 3,632 ps
+     - 2,000 ps
+     - 10,000 ps
+   * - Setup uncertainty, 3% of the period
+     - 27.3 ps
+     - 54.5 ps
+     - 109 ps
+     - 60 ps
+     - 300 ps
+
+The port budgets keep their absolute values (samples 450 ps in, LLRs 500 ps out, pass-through 0.9 and 1.0 ns, ring
+5 ns), so the block keeps less of each cycle than at 1.0 GHz. The asynchronous bounds follow the grade's clocks:
+each reset port is held to half its synchronizer's period (454 ps for rst_sym_n), and the ring handshake and the
+read-path reset seen by the ring node to half a clk_qtr period, 1,816 ps. Insertion delay, skew, crossing pairs,
+SLVT share, routing layers, IR drop, latency, loop and throughput keep the targets above. The outline is a 1.3:1 core
+at 52% starting utilization of the grade's own scan-inserted netlist, with the signal pins on the edges and in the
+order of release 1.2, and the die within 26,500 um2. The power grid carries M5 straps at 1.62 um and M6 straps at
+2.7 um, against 2.16 and 5.4 um in the block, for the grade's higher current. Power over the streaming window of the
+workload run (5,266 to 8,898 ns at 0.908 ns, 4,000 clk_sym cycles) is held to 46.0 mW at SS, the energy per bit of
+release 1.1 at 2.2 Gb/s.
+
+Where the grade's figures stand is in the README (section Release 1.3) and ``runs/clean8.rst``. The locked bench's
+run ``test=limit`` of release 1.1 cannot pass at 0.908 ns, since its in-flight case is too short in time for its
+ten ring writes at that period (``runs/speed_grade1.rst``), so the grade is not signed off.

@@ -58,4 +58,4 @@ pdnp_speed_grade,power_mw,45.9345
 pdnp_speed_grade,setup_slack_ns,0.021882
 pdnp_speed_grade,synth_cells,75730
 pdnp_speed_grade,timed_endpoints,26710
-pdnp_speed_grade,wire_length_um,480033
+pdnp_speed_grade,wire_length_um,492079

@@ -106,3 +106,9 @@ sg-check-pin-order-fail:
 	@if python3 speed_grade/pin_order.py --layout $(SG)/checks_bad/pin_order_swapped.def --reference $(SG_PIN_REFERENCE) \
 	    > $(SG)/checks_bad/pin_order.log; then echo "FAIL pin order: the check passed two exchanged pins"; exit 1; fi
 	grep -q 'FAIL east edge: pin' $(SG)/checks_bad/pin_order.log && grep 'FAIL east edge' $(SG)/checks_bad/pin_order.log
+
+# small layout picture of the grade for the README, drawn by KLayout from its final DEF
+doc/layout_speed_grade.png: $(SG_FINAL).def flow/picture.py
+	@mkdir -p $(SG_FLOW)/logs
+	$(STREAM) flow/picture.py -rd platform=$(PLATFORM) -rd design=pdnp -rd source=$(SG_FINAL).def -rd lefs="$(STREAM_LEFS)" \
+	    -rd target=$@ -rd width=480 > $(SG_FLOW)/logs/doc_picture.log 2>&1
