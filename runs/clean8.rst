@@ -45,3 +45,35 @@ sg_record_routing, 7 min 38 s) renewed wire_length_um to 492,079 um; the grade's
 (power 45.93 mW against 45.65, setup +21.9 ps against +23.7). Since the failed record stopped ``make
 signoff-speed-grade`` before the grade's own checks, the grade's part was run again on the same build at the next
 commit (run clean8b, below).
+
+Run clean8b: the grade's part again at commit 2a8573a
+-----------------------------------------------------
+
+The clean8 clone was brought to commit 2a8573a, which renews the grade's wire-length record and adds documents, and
+``make signoff-speed-grade THREADS=8`` ran on its build (26 min 15 s, 10.8 GB peak; CI run ci14 beside it). No
+layout stage ran again, since no stage's input changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/pdnp_speed_grade.toml``
+     - SIGNOFF OPEN: 25 checks passed, ``record`` 17 of 17 and goals 4 of 4 among them; open only bench, gatesim,
+       coverage and mutants on the pending run ``test=limit`` (``tb/pending``); 45.654 mW, setup +23.7 ps, hold
+       +13.0 ps, 3 of 3 faults caught
+   * - ``make sg-checks``
+     - every own check passed: crossings 14.9 ps (SS) and 14.4 ps (FF) over 8,456 pairs, clk_qtr insertion 248.9 ps
+       and skew 26.6 ps at SS, SLVT 13.6%, start utilization 0.5195, aspect 1.299, IR at FF 0.21% and 0.23% from the
+       workload and 2.38% and 2.27% vectorless, loop 11 cycles, reset runs clean on both netlists, 6,367 scan flops
+       with no bit wrong, hand-off views within 0.84 ps (SS) and 0.45 ps (FF) of the block, two copies routed in a
+       parent with 0 violations
+   * - ``make sg-check-pin-order``, ``make sg-check-pin-order-fail``
+     - 377 signal pins on 1.2's edges in its order; the same check fails on two exchanged LLR pins
+   * - ``make sg-equiv-final``
+     - EQUIVALENT: the grade's final netlist against its RTL
+   * - ``make sg-breakdown``
+     - 45.654 mW found again by group, unit, threshold and kind within 0.01 mW
+
+Release 1.3 is commit 2a8573a: it holds the grade as built by clean8 and the record that clean8b compared. It is not
+signed off, because the five items of ``tb/pending`` stay open; ``--release`` allows nothing open and was not run.

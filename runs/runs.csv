@@ -46,3 +46,20 @@ release8,signoff release,10.2,0.0,11.4,0,0,10315,99d6ea0,signoff run signoff/pdn
 pr_drc_seeds5to18,signoff drc,,,,,0,10315,99d6ea0,signoff --only drc --seed 5 to 18 on the 1.2 layout (clean6 build): all pass; with the default draw and seeds 1 to 4 about 204 to 210 of 252 windows judged
 pr_drc_seeds1to4_redo,signoff drc,,,,,0,10315,f809360,signoff --only drc --seed 1 to 4 again in the clean6 clone to count their windows: all pass
 pr_measure_final_whole2,signoff power,,,,,,10315,49a753d,make pr-measure-final-whole on the clean7 build: 27.22 mW at SS over the whole workload run as before; the coefficient memories' gate enables and gate outputs show no transition over the whole run
+sg_place1,place,25.6,0.0,,,,12972,84ffea4,speed grade at clk_sym 0.908 ns: first synthesis (75736 cells) and placement in the grade's copy; every class of path positive; 16.3% SLVT; from the work that became 84ffea4
+sg_cts1,cts,26.0,0.0,10.0,,,10630,84ffea4,the grade's tree with each coefficient memory gate as its clock driver fed beside the nearest clk_qtr leaf; SLVT ICGx6p67DC chosen on both
+sg_full1,final,17.9,0.0,14.4,,0,10702,84ffea4,first route of the grade (layout 1) in 2 min 9 s from the tree
+sg_signoff1,signoff,25.2,0.0,14.0,,0,10714,84ffea4,whole sign-off on layout 1: FAIL only on bench run test=limit (with gatesim coverage mutants) and the missing record; 45.92 mW
+sg_checks1,checks,,,,,,10702,84ffea4,own checks on layout 1: vectorless drop at FF 3.05% VDD and 3.38% VSS over the 3% limit; workload 0.25%
+sg_full2,final,16.7,0.0,14.4,,0,10688,84ffea4,layout 2 with M5 straps at 1.62 um: vectorless drop 3.11% and 3.26%
+sg_full3,final,14.1,0.0,14.2,,0,10707,84ffea4,layout 3 with M5 at 1.62 um and M6 at 2.7 um: vectorless drop 2.32% and 2.28%
+sg_signoff2,signoff,21.9,0.0,13.9,,0,10719,84ffea4,whole sign-off on layout 3 with --record: OPEN only on the five pending items of test=limit; 45.93 mW
+sg_full4,final,16.1,0.0,14.0,,0,10724,84ffea4,layout 4 with the pins in the order of 1.2 (14 LLR pins moved)
+sg_power3,signoff slack power,23.7,0.0,13.0,,,10736,84ffea4,sign-off slack and power on layout 4: 45.65 mW over the window
+sg_checks5,checks,,,,,,10724,84ffea4,own checks and hand-off on layout 4 all pass: vectorless 2.38% and 2.27%; crossings 14.9 and 14.4 ps
+sg_measure_whole,signoff power,,,,,,10736,84ffea4,make sg-measure-whole on layout 4: 29.88 mW over the whole workload run (1.2: 27.22 mW)
+ci13,ci,,,,,,,84ffea4,.ci/run on a clean clone with an empty HOME: 11 steps pass in 21 min 22 s beside run clean8
+clean8,signoff,23.7,0.0,13.0,0,0,10736,84ffea4,make signoff from a clean clone: 1.0 1.1 1.2 SIGNOFF PASS with records unchanged; the grade OPEN on test=limit and FAIL on the wire length recorded on layout 3; 1 h 57 min
+sg_record_routing,signoff routing,,,,,0,10736,84ffea4,signoff --only routing --record on the clean8 build: wire_length_um renewed to 492079 um
+clean8b,signoff,23.7,0.0,13.0,0,0,10736,2a8573a,make signoff-speed-grade on the clean8 build at 2a8573a: SIGNOFF OPEN (25 passed with record 17 of 17 and goals 4 of 4; open only the five pending items of test=limit); every own check and the pin-order check pass; EQUIVALENT; 45.654 mW
+ci14,ci,,,,,,,2a8573a,.ci/run on a clean clone with an empty HOME: 11 steps pass in 21 min 33 s beside run clean8b
