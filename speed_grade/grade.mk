@@ -83,11 +83,15 @@ sg-measure-whole: $(SG_MEASURE)/speed_grade_whole.toml sg-gds
 	$(call pr_breakdown,build/signoff/sg_measure_whole,$(SG_FINAL).def,signoff/pdnp_llr_limit.limits.toml,\
 	    $(SG_MEASURE)/whole_breakdown.txt,make sg-measure-whole)
 
-# CI of the grade: its sources' checks, its flow through placement with the constraint audit, the early
-# sign-off on its placed DEF and the proof of its placed netlist. The copy's CI targets see the grade's
-# constraints and flow.
-sg-ci: sg-copy
+# CI of the grade: its flow through placement with the constraint audit, the early sign-off on its placed DEF
+# and the proof of its placed netlist. The copy's CI targets see the grade's constraints and flow. The source
+# checks of the grade (make sg-ci-signoff) run in make signoff, inside the grade's whole sign-off: with them CI
+# took 22 minutes on a clean clone, and the grade's sources are those of 1.2, which CI checks in ci-pr.
+.PHONY: sg-ci-signoff
+sg-ci-signoff: sg-copy
 	signoff run signoff/pdnp_speed_grade.toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_speed_grade
+
+sg-ci: sg-copy
 	$(MAKE) --no-print-directory sg-place
 	$(MAKE) --no-print-directory sg-ci-audit
 	$(MAKE) --no-print-directory sg-ci-audit-cases
