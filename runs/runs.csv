@@ -64,3 +64,4 @@ sg_record_routing,signoff routing,,,,,0,10736,84ffea4,signoff --only routing --r
 clean8b,signoff,23.7,0.0,13.0,0,0,10736,2a8573a,make signoff-speed-grade on the clean8 build at 2a8573a: SIGNOFF OPEN (25 passed with record 17 of 17 and goals 4 of 4; open only the five pending items of test=limit); every own check and the pin-order check pass; EQUIVALENT; 45.654 mW
 ci14,ci,,,,,,,2a8573a,.ci/run on a clean clone with an empty HOME: 11 steps pass in 21 min 33 s beside run clean8b
 ci15,ci,,,,,,,85c56fc,.ci/run on a clean clone with an empty HOME alone on the machine: 11 steps pass in 22 min 6 s; the grade's source checks then moved to make signoff
+ci16,ci,,,,,,,9d8bd03,.ci/run on a clean clone with an empty HOME alone on the machine: 11 steps pass in 18 min 14 s with the grade's source checks in make signoff
