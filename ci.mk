@@ -6,7 +6,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The source checks of releases 1.0 and 1.1 (ci-signoff, ci-eco) run only in make signoff, inside the
 # whole sign-off run of each release. Their sources are frozen, and with them CI would take about 27 minutes.
-CI_STEPS = ci-model ci-eco-model ci-pr-model ci-pr place ci-audit ci-audit-cases ci-layout ci-early equiv sg-ci
+CI_STEPS = ci-model ci-eco-model ci-pr-model ci-sg-model sg-bench-ci ci-pr place ci-audit ci-audit-cases ci-layout ci-early equiv sg-ci
 
 ci:
 	@passed=0; failed=0; \

@@ -11,8 +11,9 @@ SG_PERIOD := 0.908
 # the copy's own build folder, as seen from the project's root
 SG_FLOW := $(SG)/build/flow
 SG_FINAL := $(SG_FLOW)/11_final
-# the grade's sources: those of release 1.2, then the grade's own combinational patch, if any
-SG_PATCHES := $(PR_PATCHES) $(wildcard speed_grade/rtl.patch)
+# the grade's sources: those of release 1.2, the grade's bench patch (release 1.3.1: the in-flight case of run
+# test=limit lengthened for its period), then the grade's own combinational patch, if any
+SG_PATCHES := $(PR_PATCHES) speed_grade/bench.patch $(wildcard speed_grade/rtl.patch)
 # the flow and checks, copied as they are, then the grade's files over them
 SG_TREE := Makefile ci.mk $(wildcard doc/*.rst) signoff/pdnp_speed_grade.limits.toml $(shell find tools flow signoff/checks eco constraints -type f -not -name '*.pyc' 2>/dev/null | sort)
 SG_OVER := $(shell find speed_grade -type f 2>/dev/null | sort)
@@ -26,8 +27,8 @@ $(SG)/digest/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# The sign-off runs the bench from the project's root, where it reads the cases of the 1.1 copy.
-sg-copy: $(SG)/design.json eco-copy
+# The sign-off runs the bench from the project's root, where it reads the cases of the grade's copy.
+sg-copy: $(SG)/design.json
 
 $(eval $(call sg_digest,copy,$(ECO_SOURCES) $(SG_PATCHES) $(SG_TREE) $(SG_OVER)))
 
@@ -39,10 +40,10 @@ $(SG)/design.json: $(SG)/digest/copy
 	cp -r design.json rtl tb model tests tools flow eco constraints speed_grade Makefile ci.mk $(SG)/
 	cp -r signoff/checks signoff/pdnp_speed_grade.limits.toml $(SG)/signoff/
 	cp doc/*.rst $(SG)/doc/
-	# The locked bench of release 1.1 reads its cases from build/eco/llr_limit/tests/cases, below the folder
-	# that it runs in: the copy's own cases stand there for the runs made inside the copy.
-	rm -rf $(SG)/build/eco/llr_limit/tests && mkdir -p $(SG)/build/eco/llr_limit/tests && cp -r $(SG)/tests/cases $(SG)/build/eco/llr_limit/tests/
 	for patch in $(SG_PATCHES); do patch -d $(SG) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	# The grade's bench reads its cases from build/speed_grade/tests/cases, below the folder that it runs in:
+	# the copy's own patched cases stand there too, for a run of the bench made inside the copy.
+	rm -rf $(SG)/build/eco/llr_limit/tests $(SG)/build/speed_grade && mkdir -p $(SG)/build/speed_grade/tests && cp -r $(SG)/tests/cases $(SG)/build/speed_grade/tests/
 	cp speed_grade/constraints/* $(SG)/constraints/
 	if [ -n "$$(ls speed_grade/flow)" ]; then cp speed_grade/flow/* $(SG)/flow/; fi
 	python3 speed_grade/copy.py $(SG) $(SG_PERIOD)
@@ -60,6 +61,8 @@ signoff-speed-grade: sg-gds sg-handoff sg-final_picture sg-path_classes
 	$(MAKE) --no-print-directory sg-checks
 	$(MAKE) --no-print-directory sg-check-pin-order
 	$(MAKE) --no-print-directory sg-check-pin-order-fail
+	$(MAKE) --no-print-directory sg-bench-periods
+	$(MAKE) --no-print-directory sg-bench-guard-fail
 	$(MAKE) --no-print-directory sg-equiv-final
 	$(MAKE) --no-print-directory sg-breakdown
 
@@ -116,3 +119,46 @@ doc/layout_speed_grade.png: $(SG_FINAL).def flow/picture.py
 	@mkdir -p $(SG_FLOW)/logs
 	$(STREAM) flow/picture.py -rd platform=$(PLATFORM) -rd design=pdnp -rd source=$(SG_FINAL).def -rd lefs="$(STREAM_LEFS)" \
 	    -rd target=$@ -rd width=480 > $(SG_FLOW)/logs/doc_picture.log 2>&1
+
+# release 1.3.1: the grade's bench (speed_grade/bench.patch) across clk_sym periods, run by the project's simulator
+# (BENCH_SIM) from the project's root as the sign-off runs it, each run judged by speed_grade/bench_periods.py.
+# - run test=limit at every even picosecond from 0.900 to 1.000 ns, four seeds of the bench's $urandom each;
+# - all twelve runs at 0.908 ns on the grade's RTL and at 1.000 ns on the RTL of release 1.2 (its copy), the
+#   workload's summary line (cycles, first edge, pairs, latency) and figures equal to the locked bench's there;
+# - the bad input: the locked in-flight case (release 1.1's, 2,552 cycles) at 0.908 ns must fail on the guard.
+.PHONY: sg-bench-periods sg-bench-guard-fail sg-bench-ci
+SG_BENCH_OUT := $(SG)/bench_periods
+SG_BENCH_JOBS ?= 12
+SG_BENCH = python3 speed_grade/bench_periods.py --command "$(BENCH_SIM)" --jobs $(SG_BENCH_JOBS)
+sg-bench-periods: sg-copy pr-copy eco-copy
+	rm -rf $(SG_BENCH_OUT)/limit $(SG_BENCH_OUT)/locked $(SG_BENCH_OUT)/all_0.908 $(SG_BENCH_OUT)/all_1.000
+	$(SG_BENCH) --design $(SG)/signoff_design.json --tests limit --periods 0.900:1.000:0.002 --seeds 1,2,3,4 \
+	    --out $(SG_BENCH_OUT)/limit
+	$(SG_BENCH) --design $(PR)/design.json --tests workload --periods 0.908,1.000 --out $(SG_BENCH_OUT)/locked \
+	    --table $(SG_BENCH_OUT)/locked/table.txt
+	$(SG_BENCH) --design $(SG)/signoff_design.json --periods 0.908 --out $(SG_BENCH_OUT)/all_0.908 \
+	    --table $(SG_BENCH_OUT)/all_0.908/table.txt --same-as $(SG_BENCH_OUT)/locked/table.txt
+	$(SG_BENCH) --design $(SG)/signoff_design.json --rtl-from $(PR)/design.json --periods 1.000 \
+	    --out $(SG_BENCH_OUT)/all_1.000 --table $(SG_BENCH_OUT)/all_1.000/table.txt \
+	    --same-as $(SG_BENCH_OUT)/locked/table.txt
+
+SG_GUARD_ROOT := $(SG_BENCH_OUT)/guard_root
+sg-bench-guard-fail: sg-copy pr-copy
+	rm -rf $(SG_GUARD_ROOT) $(SG_BENCH_OUT)/guard && mkdir -p $(SG_GUARD_ROOT)/build/speed_grade/tests
+	cp -r $(SG)/tests/cases $(SG_GUARD_ROOT)/build/speed_grade/tests/
+	cp $(PR)/tests/cases/inflight_*.hex $(SG_GUARD_ROOT)/build/speed_grade/tests/cases/
+	test "$$(head -1 $(SG_GUARD_ROOT)/build/speed_grade/tests/cases/inflight_in.hex)" = 09f8
+	$(SG_BENCH) --design $(SG)/signoff_design.json --tests limit --periods 0.908 --cwd $(SG_GUARD_ROOT) \
+	    --out $(SG_BENCH_OUT)/guard --expect-fail 'stream too short for LLR_LIMIT write'
+
+# in CI: the grade's model tests, whose test_cases_current regenerates every case of the patched copy and
+# compares it with the cases that the patch brings
+.PHONY: ci-sg-model
+ci-sg-model: sg-copy
+	python3 $(SG)/model/test_model.py
+
+# in CI: the grade's run test=limit at 0.908 ns on its RTL, and the guard on the locked in-flight case
+sg-bench-ci: sg-copy
+	rm -rf $(SG_BENCH_OUT)/ci
+	$(SG_BENCH) --design $(SG)/signoff_design.json --tests limit --periods $(SG_PERIOD) --out $(SG_BENCH_OUT)/ci
+	$(MAKE) --no-print-directory sg-bench-guard-fail
