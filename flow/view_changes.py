@@ -35,7 +35,52 @@ def largest_change(old, new, where):
     return worst
 
 
-def compare(corner, reference, handoff, report, shown):
+def inside(axes, first, second):
+    try:
+        abstract.axis_position(axes[0], first if first is not None else 0.0)
+        abstract.axis_position(axes[1], second)
+    except abstract.Failure:
+        return False
+    return True
+
+
+# --common: views whose tables span other slews and loads are compared at every point of either table that lies
+# inside the other's axes, each value read from the other table by the same bilinear interpolation; points of a
+# table outside the other's axes are counted and left out, and an arc with no common point fails
+def common_change(old, new, where, skipped):
+    worst, compared = (0.0, None), 0
+    for one, other, sign in ((old, new, 1.0), (new, old, -1.0)):
+        for first, second, value in table_points(one["axes"], one["table"]):
+            if not inside(other["axes"], first, second):
+                skipped[0] += 1
+                continue
+            compared += 1
+            change = sign * (abstract.lookup(other["axes"], other["table"], first if first is not None else 0.0,
+                                             second) - value)
+            if abs(change) > abs(worst[0]):
+                before, after = (value, value + change) if sign > 0 else (value - change, value)
+                worst = (change, (first, second, before, after))
+    if not compared:
+        raise abstract.Failure("%s: no point of either table lies inside the other's axes" % where)
+    skipped[1] += compared
+    return worst
+
+
+# --at SLEW,LOAD: each arc's change at one operating point, by port and kind: a clock or related-pin transition of
+# SLEW ps, and a load of LOAD fF on an output (the constrained pin's transition is SLEW too on a setup or hold arc)
+def change_at(old, new, check, at):
+    slew, load = at
+    point = (None if old["axes"][0] is None else slew, load if check in ("early", "late") or
+             check.endswith("_transition") else slew)
+    values = []
+    for arc in (old, new):
+        if not inside(arc["axes"], point[0], point[1]):
+            return None
+        values.append(abstract.lookup(arc["axes"], arc["table"], point[0] if point[0] is not None else 0.0, point[1]))
+    return values[1] - values[0]
+
+
+def compare(corner, reference, handoff, report, shown, common=False, at=None):
     paths = [os.path.join(folder, "pdnp_%s.lib" % corner) for folder in (reference, handoff)]
     old, new = (abstract.liberty_arcs(abstract.read_liberty(path), path) for path in paths)
     if not old or not new:
@@ -46,19 +91,28 @@ def compare(corner, reference, handoff, report, shown):
     for key in sorted(set(new) - set(old)):
         misses.append("%s arc of %s %s is in the new view only" % key)
     changes = []
+    skipped = [0, 0]
     for key in sorted(set(old) & set(new)):
         if old[key]["related"] != new[key]["related"]:
             misses.append("%s arc of %s %s is related to %s, in the reference to %s"
                           % (key + (new[key]["related"], old[key]["related"])))
             continue
         where = "%s %s %s at %s" % (key + (corner,))
-        change, point = largest_change(old[key], new[key], where)
+        if common:
+            change, point = common_change(old[key], new[key], where, skipped)
+        else:
+            change, point = largest_change(old[key], new[key], where)
         changes.append((abs(change), change, key, point))
     for line in misses:
         print("FAIL %s at %s" % (line, corner))
     moved = [entry for entry in changes if entry[0] > report]
-    print("CHECK %s: %d arcs in both views, %d within %.2f ps at every point of the reference table, %d beyond"
-          % (corner, len(changes), len(changes) - len(moved), report, len(moved)))
+    if common:
+        print("CHECK %s: %d arcs in both views, %d within %.2f ps at every point of either table inside the other's "
+              "axes (%d points compared by interpolation, %d outside the other table's axes left out), %d beyond"
+              % (corner, len(changes), len(changes) - len(moved), report, skipped[1], skipped[0], len(moved)))
+    else:
+        print("CHECK %s: %d arcs in both views, %d within %.2f ps at every point of the reference table, %d beyond"
+              % (corner, len(changes), len(changes) - len(moved), report, len(moved)))
     # by port and kind of arc, so that a bus reads as one line
     groups = {}
     for size, change, (check, pin, edge), point in changes:
@@ -72,6 +126,20 @@ def compare(corner, reference, handoff, report, shown):
         if beyond:
             print("GROUP %s %s %s: %d of %d arcs beyond %.2f ps, from %+.2f to %+.2f ps"
                   % (corner, check, port, beyond, arcs, report, lowest, highest))
+    if at:
+        points = {}
+        for size, change, (check, pin, edge), point in changes:
+            value = change_at(old[(check, pin, edge)], new[(check, pin, edge)], check, at)
+            group = points.setdefault((abstract.split_bit(pin)[0], check), [])
+            group.append(value)
+        for (port, check), values in sorted(points.items()):
+            known = [value for value in values if value is not None]
+            if len(known) != len(values):
+                print("AT %s %s %s: %d of %d arcs do not reach %g ps, %g fF in both views"
+                      % (corner, check, port, len(values) - len(known), len(values), at[0], at[1]))
+            if known:
+                print("AT %s %s %s: %d arcs, from %+.2f to %+.2f ps at %g ps, %g fF"
+                      % (corner, check, port, len(known), min(known), max(known), at[0], at[1]))
     for size, change, (check, pin, edge), (first, second, before, after) in sorted(moved, reverse=True)[:shown]:
         print("CHANGE %s %s %s %s: %+.2f ps at (%s, %g), %.2f to %.2f ps"
               % (corner, check, pin, edge, change, "-" if first is None else "%g" % first, second, before, after))
@@ -90,6 +158,9 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--report", type=float, default=0.5, help="list arcs that moved by more than this, in ps")
     parser.add_argument("--shown", type=int, default=10, help="the largest changes listed arc by arc")
+    parser.add_argument("--at", default=None, help="SLEW,LOAD: also each arc's change at that point (ps, fF)")
+    parser.add_argument("--common", action="store_true",
+                        help="tables with other axes: compare at the points of each table inside the other's axes")
     args = parser.parse_args()
     failed = False
     for folder in (args.reference, args.handoff):
@@ -98,7 +169,8 @@ def main():
             return 1
     try:
         for corner in args.corners:
-            failed |= compare(corner, args.reference, args.handoff, args.report, args.shown)
+            failed |= compare(corner, args.reference, args.handoff, args.report, args.shown, args.common,
+                              [float(value) for value in args.at.split(",")] if args.at else None)
     except abstract.Failure as failure:
         print("FAIL %s" % failure)
         return 1

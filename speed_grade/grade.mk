@@ -61,16 +61,36 @@ signoff-speed-grade: sg-gds sg-handoff sg-final_picture sg-path_classes
 	$(MAKE) --no-print-directory sg-checks
 	$(MAKE) --no-print-directory sg-check-pin-order
 	$(MAKE) --no-print-directory sg-check-pin-order-fail
+	$(MAKE) --no-print-directory sg-view-changes
+	$(MAKE) --no-print-directory sg-view-changes-fail
 	$(MAKE) --no-print-directory sg-bench-periods
 	$(MAKE) --no-print-directory sg-bench-guard-fail
 	$(MAKE) --no-print-directory sg-equiv-final
 	$(MAKE) --no-print-directory sg-breakdown
+	$(MAKE) --no-print-directory sg-power-compare
+	$(MAKE) --no-print-directory sg-power-compare-fail
 
 # power over the streaming window by unit, group, threshold and kind, from the grade's sign-off run
 SG_MEASURE := $(SG)/measure
 sg-breakdown:
 	$(call pr_breakdown,$(SG_RUN),$(SG_FINAL).def,signoff/pdnp_speed_grade.limits.toml,$(SG_MEASURE)/final_breakdown.txt,\
 	    signoff run signoff/pdnp_speed_grade.toml)
+
+# release 1.3.1: the grade's power over its window against 1.2's (make pr-breakdown-final, from 1.2's sign-off run)
+# by kind, group, unit and threshold, with leakage, and 1.2's dynamic power scaled to the grade's period
+.PHONY: sg-power-compare sg-power-compare-fail
+sg_power_compare = python3 speed_grade/power_compare.py --reference $(PR_MEASURE)/final_breakdown.txt --grade $(1) \
+    --reference-period 1.0 --grade-period $(SG_PERIOD)
+sg-power-compare:
+	$(MAKE) --no-print-directory pr-breakdown-final > /dev/null
+	$(call sg_power_compare,$(SG_MEASURE)/final_breakdown.txt) > $(SG_MEASURE)/power_compare.txt; status=$$?; \
+	    cat $(SG_MEASURE)/power_compare.txt; exit $$status
+
+# its bad input: the grade's breakdown with one row of the threshold table lost
+sg-power-compare-fail: CHECKS = $(SG)/checks_bad
+sg-power-compare-fail:
+	@mkdir -p $(SG)/checks_bad && sed -f $(BAD)/breakdown_row_lost.sed $(SG_MEASURE)/final_breakdown.txt > $(SG)/checks_bad/breakdown_row_lost.txt
+	$(call check_fails,sg_power_compare_row_lost,$(call sg_power_compare,$(SG)/checks_bad/breakdown_row_lost.txt),FAIL .* the threshold table.s rows add up to)
 
 # power over the whole workload run, as release 1.2 is measured there (make pr-measure-final-whole): the
 # grade's configuration with the limits of release 1.1, which set no window, and its faults left out
@@ -113,6 +133,50 @@ sg-check-pin-order-fail:
 	@if python3 speed_grade/pin_order.py --layout $(SG)/checks_bad/pin_order_swapped.def --reference $(SG_PIN_REFERENCE) \
 	    > $(SG)/checks_bad/pin_order.log; then echo "FAIL pin order: the check passed two exchanged pins"; exit 1; fi
 	grep -q 'FAIL east edge: pin' $(SG)/checks_bad/pin_order.log && grep 'FAIL east edge' $(SG)/checks_bad/pin_order.log
+
+# release 1.3.1: the grade's timing views against those of 1.2, arc by arc (an arc lost, added or related to another
+# clock fails). Their tables span other slews and loads, so they are compared at every point of either table that
+# lies inside the other's axes, each value read from the other table by bilinear interpolation (--common), and each
+# arc's change is listed at a 20 ps transition and the constraints' output load of 4 fF (--at).
+.PHONY: sg-view-changes sg-view-changes-fail
+SG_VIEW_CHANGES := $(SG)/view_changes.txt
+sg_view_changes = python3 flow/view_changes.py --reference $(PR_FLOW)/handoff --handoff $(1) --common --at 20,4 \
+    --report 2.0 --shown 40
+sg-view-changes:
+	$(call sg_view_changes,$(SG_FLOW)/handoff) > $(SG_VIEW_CHANGES); status=$$?; \
+	    grep -E '^(FAIL|CHECK)' $(SG_VIEW_CHANGES); echo "listed in $(SG_VIEW_CHANGES)"; exit $$status
+
+# its bad input: the grade's fast view with one clk_ring arc related to clk_sym
+SG_BAD_VIEWS := $(SG)/checks_bad/views
+sg-view-changes-fail: CHECKS = $(SG)/checks_bad
+sg-view-changes-fail:
+	@rm -rf $(SG_BAD_VIEWS) && mkdir -p $(SG_BAD_VIEWS) && ln -s $(abspath $(SG_FLOW))/handoff/pdnp_SS.lib $(SG_BAD_VIEWS)/
+	@awk -f $(BAD)/ring_arc_to_sym.awk $(SG_FLOW)/handoff/pdnp_FF.lib > $(SG_BAD_VIEWS)/pdnp_FF.lib
+	$(call check_fails,sg_view_ring_arc_to_sym,$(call sg_view_changes,$(SG_BAD_VIEWS)),FAIL .* is related to clk_sym, in the reference to clk_ring at FF)
+
+# release 1.3.1: the DRC deck's draws on the grade's layout. The deck judges 51 of the die's 252 windows of about
+# 10 um in a run; the whole sign-off makes the default draw, and make sg-drc-seeds makes the draws of seeds 1 to 18
+# (about 10 minutes and 3 GB each, SG_DRC_PARALLEL at a time), as on releases 1.0 to 1.2. Each stays in its own
+# folder. make sg-drc-windows counts the windows that the draws judged and lists those that none picked.
+.PHONY: sg-drc-seeds sg-drc-windows sg-drc-windows-fail
+SG_DRC_SEEDS := $(shell seq 1 18)
+SG_DRC_PARALLEL ?= 3
+SG_DRC_RUNS := $(SG_RUN) $(foreach seed,$(SG_DRC_SEEDS),build/signoff/sg_drc_seed$(seed))
+sg-drc-seeds:
+	printf '%s\n' $(SG_DRC_SEEDS) | xargs -P $(SG_DRC_PARALLEL) -I SEED sh -c \
+	    'signoff run signoff/pdnp_speed_grade.toml --only drc --seed SEED -j 3 --out build/signoff/sg_drc_seedSEED \
+	     > build/signoff/sg_drc_seedSEED.log 2>&1; tail -1 build/signoff/sg_drc_seedSEED.log'
+
+sg-drc-windows:
+	python3 speed_grade/drc_windows.py --def $(SG_FINAL).def $(SG_DRC_RUNS) > $(SG)/drc_windows.txt; status=$$?; \
+	    grep -v '^UNJUDGED' $(SG)/drc_windows.txt; echo "listed in $(SG)/drc_windows.txt"; exit $$status
+
+# its bad input: a draw whose one window file is cut short
+sg-drc-windows-fail: CHECKS = $(SG)/checks_bad
+sg-drc-windows-fail:
+	@rm -rf $(SG)/checks_bad/drc_cut && mkdir -p $(SG)/checks_bad/drc_cut/drc
+	@head -c 4096 $(SG_RUN)/drc/window0.gds > $(SG)/checks_bad/drc_cut/drc/window0.gds
+	$(call check_fails,sg_drc_window_cut,python3 speed_grade/drc_windows.py --def $(SG_FINAL).def $(SG)/checks_bad/drc_cut,FAIL .*window0.gds)
 
 # small layout picture of the grade for the README, drawn by KLayout from its final DEF
 doc/layout_speed_grade.png: $(SG_FINAL).def flow/picture.py

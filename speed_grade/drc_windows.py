@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+"""Count the DRC windows that the sign-off's deck judged over several draws of one layout.
+
+The sign-off's DRC (signoff run ... --only drc --seed N) clips the layout into windows of about 10 um and judges a
+draw of them; each run folder's drc/ holds one GDS a window. A window's place is read from its via layers V1 to V3
+(--layers, the kit's GDS numbers), which are clipped to the window, while the cells' own layers overhang it and the
+straps and the outline run across the die: their joint extent must lie inside exactly one cell of a COLUMNS x ROWS
+grid over the die, each cell widened by --tolerance um for the window's margin. A window that cannot be read or placed so fails the count;
+it is never skipped.
+
+Prints each draw's windows, the windows judged by any draw, and those that no draw picked, by grid cell and place.
+"""
+import argparse
+import glob
+import os
+import sys
+
+import klayout.db as db
+
+
+def place(path, die, columns, rows, layers, tolerance):
+    layout = db.Layout()
+    layout.read(path)
+    tops = list(layout.top_cells())
+    if len(tops) != 1:
+        raise ValueError("%d top cells" % len(tops))
+    box = db.DBox()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if "%d/%d" % (info.layer, info.datatype) not in layers:
+            continue
+        region = db.Region(tops[0].begin_shapes_rec(index))
+        if not region.is_empty():
+            box += region.bbox().to_dtype(layout.dbu)
+    if box.empty():
+        raise ValueError("no shape on the layers %s" % ", ".join(layers))
+    width, height = die[0] / columns, die[1] / rows
+    cells = [(column, row) for column in range(columns) for row in range(rows)
+             if box.left >= column * width - tolerance and box.right <= (column + 1) * width + tolerance
+             and box.bottom >= row * height - tolerance and box.top <= (row + 1) * height + tolerance]
+    if len(cells) != 1:
+        raise ValueError("the vias' extent (%.2f, %.2f; %.2f, %.2f) lies inside %d grid cells widened by %.1f um"
+                         % (box.left, box.bottom, box.right, box.top, len(cells), tolerance))
+    return cells[0]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for its die area")
+    parser.add_argument("--columns", type=int, default=18)
+    parser.add_argument("--rows", type=int, default=14)
+    parser.add_argument("--layers", default="21/0,25/0,35/0", help="the via layers that are clipped to a window")
+    parser.add_argument("--tolerance", type=float, default=1.0)
+    parser.add_argument("runs", nargs="+", help="sign-off run folders, each with a drc/ folder")
+    args = parser.parse_args()
+
+    die = None
+    units = 1000.0
+    for line in open(args.def_file):
+        fields = line.replace("(", " ").replace(")", " ").split()
+        if fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            units = float(fields[3])
+        if fields and fields[0] == "DIEAREA":
+            values = [float(value) / units for value in fields[1:5]]
+            die = (values[2] - values[0], values[3] - values[1])
+            break
+    if die is None:
+        print("FAIL %s has no DIEAREA" % args.def_file)
+        return 1
+
+    judged = {}
+    failed = 0
+    for run in args.runs:
+        files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+        if not files:
+            print("FAIL %s: no window in drc/" % run)
+            failed += 1
+            continue
+        cells = set()
+        for path in files:
+            try:
+                cell = place(path, die, args.columns, args.rows, args.layers.split(","), args.tolerance)
+            except Exception as error:  # an unreadable or unplaced window fails the count
+                print("FAIL %s: %s" % (path, error))
+                failed += 1
+                continue
+            cells.add(cell)
+            judged.setdefault(cell, []).append(os.path.basename(run.rstrip("/")))
+        print("DRAW %s: %d window files, %d grid cells" % (run, len(files), len(cells)))
+    total = args.columns * args.rows
+    width, height = die[0] / args.columns, die[1] / args.rows
+    print("CHECK %d of %d windows judged by %d draws on a %.3f x %.3f um die (%d x %d grid, %.2f x %.2f um)"
+          % (len(judged), total, len(args.runs), die[0], die[1], args.columns, args.rows, width, height))
+    for row in range(args.rows):
+        for column in range(args.columns):
+            if (column, row) not in judged:
+                print("UNJUDGED column %d row %d: x %.2f to %.2f um, y %.2f to %.2f um"
+                      % (column, row, column * width, (column + 1) * width, row * height, (row + 1) * height))
+    print("FIGURE drc_windows_judged %d" % len(judged))
+    print("FIGURE drc_windows_unjudged %d" % (total - len(judged)))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
