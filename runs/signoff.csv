@@ -46,16 +46,16 @@ pdnp_power_recovery,timed_endpoints,26710
 pdnp_power_recovery,wire_length_um,487668
 pdnp_speed_grade,bench_llr_bits_per_cycle,2
 pdnp_speed_grade,bench_sample_to_llr_cycles,22
-pdnp_speed_grade,cell_area_um2,10719
+pdnp_speed_grade,cell_area_um2,10736.2
 pdnp_speed_grade,core_area_um2,24242.4
 pdnp_speed_grade,die_area_um2,24925.4
 pdnp_speed_grade,excepted_endpoints,492
 pdnp_speed_grade,exceptions,15
-pdnp_speed_grade,hold_slack_ns,0.013948
+pdnp_speed_grade,hold_slack_ns,0.012968
 pdnp_speed_grade,max_delays_ns,8.27
 pdnp_speed_grade,period_ns,0.908
-pdnp_speed_grade,power_mw,45.9345
-pdnp_speed_grade,setup_slack_ns,0.021882
+pdnp_speed_grade,power_mw,45.6545
+pdnp_speed_grade,setup_slack_ns,0.023686
 pdnp_speed_grade,synth_cells,75730
 pdnp_speed_grade,timed_endpoints,26710
 pdnp_speed_grade,wire_length_um,492079
