@@ -232,7 +232,8 @@ Review of release 1.3
 Release 1.3 implements the function of release 1.2 again from synthesis to GDS with clk_sym at 0.908 ns
 (``runs/speed_grade1.rst``). The rows below are the faults found in its plan. "Covered by" names the run or test
 that judged each fix on the grade's layout; the figures of the final layout are those of runs clean8 and clean8b
-(``runs/clean8.rst``).
+(``runs/clean8.rst``). Row T5 is the fault of the plan that kept release 1.3 from sign-off, fixed by the grade's bench
+of release 1.3.1 (``runs/speed_grade2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -275,5 +276,19 @@ that judged each fix on the grade's layout; the figures of the final layout are 
      - low
      - clk_sym is 0.908 ns, and the window is 5,266 to 8,898 ns. The plan's statement that all bench runs pass at
        0.908 ns holds for the eleven runs of 1.0, not for run ``test=limit`` of the 1.1 bench, which fails there
-       (``tb/pending``, ``runs/speed_grade1.rst``).
+       (``runs/speed_grade1.rst``; row T5).
      - the grade's bench check and sign-off power over the window (run clean8)
+   * - T5
+     - The locked bench's run ``test=limit`` (release 1.1) streams 2,552 clk_sym cycles while ten LLR_LIMIT writes
+       take a fixed number of 10 ns clk_ring edges; at 0.908 ns the stream ends before write 9 can start ('stream too
+       short for LLR_LIMIT write 9'), on the RTL of 1.2 itself, so the locked limits and the locked bench could not
+       both be met.
+     - high
+     - The grade's bench (``speed_grade/bench.patch``, release 1.3.1) lengthens only the in-flight case, to 3,394
+       cycles (3,200 pairs, generated again by ``model/gen_cases.py``), derived from the write's ring frame so that
+       it fits from 0.900 to 1.000 ns with 22% margin (``doc/spec.rst``, The speed grade's bench). Every check and
+       every other run stay as they are.
+     - ``make sg-bench-periods`` (run test=limit at every even picosecond from 0.900 to 1.000 ns, four seeds; all
+       twelve runs at 0.908 ns and, on the RTL of 1.2, at 1.000 ns) and ``make sg-bench-guard-fail`` (the locked
+       length fails on the guard at 0.908 ns), in runs sg131_periods and clean9; the grade's bench, gate-level runs,
+       coverage and mutants in its sign-off (runs sg131_record and clean9); ``runs/speed_grade2.rst``

@@ -422,8 +422,70 @@ rest on the memories' typical-only views and stated figures, so they are estimat
 
 The timing views are written anew from the grade's database, one corner a session, from constraints without a driving
 cell, and define clk_sym at 908 ps with the divided clocks as its generated clocks. They hold the same 2,158 arcs as
-those of 1.2, and the hand-off check finds each within 0.84 ps (SS) and 0.45 ps (FF) of the block as routed. The
-grade's arcs differ from 1.2's in value throughout, since cells, placement and tree were built anew, and their tables
-span other input slews and loads, so the arc-by-arc comparison that 1.1 and 1.2 had against their predecessors
-(``flow/view_changes.py``) stops at the first table point outside the new axis and was not made. A parent moving
-from 1.2 to 1.3 times the block again with the new views and the new outline, and keeps the pins' order.
+those of 1.2, and the hand-off check finds each within 0.84 ps (SS) and 0.45 ps (FF) of the block as routed.
+
+Release 1.3.1 compares them with 1.2's arc by arc (``make sg-view-changes``, ``build/speed_grade/view_changes.txt``,
+run clean9): no arc is lost or added and every arc keeps its related clock, at SS and at FF. Their tables span other
+slews and loads (the grade's output tables run from 0.39 to 92.16 fF, for example), so they are compared by
+interpolation: at every point of either table that lies inside the other's axes, the value is read from the other
+table bilinearly, as a timer reads it (126,711 points at SS and 131,229 at FF; 18,480 and 19,191 points outside the
+other table's axes are left out). Every arc's change is also read at one operating point, a 20 ps transition at the
+clock or related pin and at the constrained pin, and the constraints' output load of 4 fF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs (ports)
+     - At 20 ps and 4 fF, SS
+     - At 20 ps and 4 fF, FF
+     - Largest over the common points, SS / FF
+   * - LLR outputs, clock to output (llr_data, llr_hard, llr_valid)
+     - -33.2 to +13.7 ps
+     - -17.3 to -0.9 ps
+     - +87.7 to +168.8 / +30.9 to +53.3 ps, at 92 fF
+   * - LLR outputs, transition
+     - +11.5 to +16.7 ps
+     - +4.3 to +6.1 ps
+     - up to +378 / +140 ps, at 92 fF
+   * - Pass-through outputs, clock to output (wr_out)
+     - -30.4 to +43.8 ps
+     - -10.7 to +16.8 ps
+     - up to +199 / +71 ps, at 92 fF
+   * - Ring outputs, clock to output (ring_out_data, ring_out_valid)
+     - -6.8 to +85.6 ps
+     - -4.7 to +33.9 ps
+     - up to +236 / +89 ps, at 92 fF
+   * - Scan outputs, clock to output
+     - -69.7 to +98.6 ps
+     - -28.9 to +42.4 ps
+     - up to +249 / +93 ps; transition up to +445 / +222 ps at 92 fF
+   * - Sample inputs, setup / hold (smp_data, smp_valid)
+     - +12.5 to +42.9 / -39.4 to -12.4 ps
+     - +1.9 to +14.3 / -11.4 to -0.1 ps
+     - SS +12.8 to +43.2 / -39.8 to -12.8 ps; FF -9.3 to +14.9 / -12.0 to +10.1 ps
+   * - Pass-through inputs, setup / hold (wr_in)
+     - -27.3 to +45.4 / -40.5 to +23.9 ps
+     - -11.8 to +18.5 / -17.0 to +9.7 ps
+     - up to +94.2 / -83.8 ps at SS
+   * - Ring inputs, setup / hold (ring_in_data, ring_in_valid)
+     - -49.2 to +8.4 / -8.2 to +45.9 ps
+     - -21.9 to +6.8 / -7.3 to +22.1 ps
+     - SS -49.3 to +26.1 / -22.3 to +45.9 ps; FF -24.1 to +15.9 / -12.4 to +24.5 ps
+   * - ring_node_id, setup / hold
+     - +20.3 to +64.7 / -76.5 to -14.9 ps
+     - +9.1 to +30.8 / -30.6 to -7.7 ps
+     - up to +102.0 / -110.6 ps at SS
+   * - Reset ports, recovery (setup)
+     - +12.4 to +30.3 ps
+     - +1.8 to +16.6 ps
+     - up to +67.8 / +31.4 ps
+
+A positive change is a later output or a larger setup or hold requirement. At the constraints' 4 fF the outputs
+move by tens of picoseconds, within the port budgets that the grade meets (README, Release 1.3). The largest changes
+lie at the tables' highest loads: the grade's 184 output ports are driven by BUFx2_ASAP7_75t_R cells, where 1.0 to
+1.2 have BUFx3_ASAP7_75t_SL (placed and sized by the same flow at each period), so an output loaded well beyond
+4 fF switches slower than 1.2's: at 92 fF its transition is up to 445 ps longer at SS. A parent that loads the
+grade's outputs beyond the constraints' 4 fF must time them with the new views; for hold at the parent, the early
+arcs at FF come up to 16 ps earlier on the LLR outputs and up to 26 ps earlier on the scan outputs, and the ring
+inputs need up to 22 ps more hold. A parent moving from 1.2 to 1.3 times the block again with the new views and the
+new outline, and keeps the pins' order.

@@ -679,6 +679,55 @@ order of release 1.2, and the die within 26,500 um2. The power grid carries M5 s
 workload run (5,266 to 8,898 ns at 0.908 ns, 4,000 clk_sym cycles) is held to 46.0 mW at SS, the energy per bit of
 release 1.1 at 2.2 Gb/s.
 
-Where the grade's figures stand is in the README (section Release 1.3) and ``runs/clean8.rst``. The locked bench's
-run ``test=limit`` of release 1.1 cannot pass at 0.908 ns, since its in-flight case is too short in time for its
-ten ring writes at that period (``runs/speed_grade1.rst``), so the grade is not signed off.
+Where the grade's figures stand is in the README (sections Release 1.3 and Release 1.3.1). The locked bench's run
+``test=limit`` of release 1.1 cannot pass at 0.908 ns, since its in-flight case is too short in time for its ten ring
+writes at that period (``runs/speed_grade1.rst``), so release 1.3 is not signed off; release 1.3.1 runs the grade
+with its own bench, below.
+
+The speed grade's bench (release 1.3.1)
+---------------------------------------
+
+The grade's bench is the locked bench of release 1.1 with one patch of its own, ``speed_grade/bench.patch``, applied
+in the grade's copy after the patches of releases 1.1 and 1.2. It lengthens the in-flight case of run ``test=limit``
+and nothing else of the run: the case is generated again by the case generator of release 1.1 from the reference
+model with its fixed seeds, with 3,200 pairs instead of 2,400, and every other case regenerates unchanged. Since the
+sign-off runs the bench from the project's root, the patch also points the bench's case folder at the grade's copy,
+as release 1.1's patch pointed it at its own. No check of the bench, the run's guard included, and no other run
+changes, and the workload run and its window (5,266 to 8,898 ns) stay where they are.
+
+The run writes LLR_LIMIT ten times over the ring while the in-flight case streams. The first write waits 40 clk_sym
+cycles from the case's first cycle, and before each write the bench fails if fewer than 400 cycles of the case are
+left ('stream too short'). One write takes, in clk_ring edges of 10 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of one write
+     - clk_ring edges
+   * - the frame's header to its last byte back at the node: the ring's 12 edges and the frame's 8 bytes, less one
+     - 19
+   * - the bench's wait for the next edge before it queues the next frame
+     - 1
+   * - that frame's first byte leaving the queue
+     - 1
+   * - the random idle gap of 0 to 3 edges after each write, of which the edge above covers one
+     - 0 to 2
+   * - one edge for the order of the bench's processes within an edge, as margin
+     - 1
+   * - at most
+     - 24 (240 ns)
+
+The check before the tenth write comes after nine writes and the first write's start, at most 2 edges after the
+40-cycle wait: 40 cycles + 20 ns + 9 x 240 ns. At the shortest clk_sym period of 0.900 ns that is 40 + 2,422 cycles,
+so the check passes when the case has at least 440 + 2,422 = 2,863 cycles. The case has 3,394 cycles (3,200 pairs
+with their gaps), which leaves the nine writes 22% more time than the longest they can take; at 1.000 ns the same
+writes need at most 2,620 cycles. The run's guard then also gives the tenth write its 400 cycles, 360 ns at 0.900 ns,
+against the 180 ns from its header to the new value and the 22-cycle latency to the LLR port. The locked case of
+2,552 cycles would need the first nine writes to average at most 21.3 edges from header to header at 0.908 ns (the
+tenth check comes 19 edges after the ninth header), and writes take 21 to 23.
+
+The runs that decide this (``make sg-bench-periods``, ``make sg-bench-guard-fail``, ``runs/speed_grade2.rst``):
+run ``test=limit`` with the grade's bench passes at every even picosecond from 0.900 to 1.000 ns with four seeds of
+the bench's random gaps; all twelve runs pass at 0.908 ns on the grade's RTL and at 1.000 ns on the RTL of release
+1.2, with the workload's cycles, first edge, latency and throughput equal to the locked bench's; and the locked
+case at 0.908 ns still fails on the guard.
