@@ -65,3 +65,10 @@ clean8b,signoff,23.7,0.0,13.0,0,0,10736,2a8573a,make signoff-speed-grade on the 
 ci14,ci,,,,,,,2a8573a,.ci/run on a clean clone with an empty HOME: 11 steps pass in 21 min 33 s beside run clean8b
 ci15,ci,,,,,,,85c56fc,.ci/run on a clean clone with an empty HOME alone on the machine: 11 steps pass in 22 min 6 s; the grade's source checks then moved to make signoff
 ci16,ci,,,,,,,9d8bd03,.ci/run on a clean clone with an empty HOME alone on the machine: 11 steps pass in 18 min 14 s with the grade's source checks in make signoff
+sg131_bench,signoff bench,,,,,,,946bfb8,signoff --only design bench with the grade's bench patch: every run passes at 0.908 ns; only the pending row of test=limit to remove
+sg131_instr,bench,,,,,,,946bfb8,scratch copy of the grade's bench printing each LLR_LIMIT write's header edge: 21 to 23 clk_ring edges a write over 8 seeds at 0.900/0.908/0.950/1.000 ns; not committed
+sg131_guard_seeds,bench,,,,,,,946bfb8,locked in-flight case at 0.908 ns with simulator seeds 1 to 12: 11 fail on the guard at write 9 and seed 4 passes
+sg131_record,signoff,23.7,0.0,13.0,0,0,10736,4772b6f,signoff --record on the grade's final layout with its bench: SIGNOFF PASS with 29 checks; coverage 100%; mutants 30/30 and 19/20 (survivor 93); record renewed from the final layout; 45.654 mW
+sg131_periods,bench,,,,,,,4772b6f,make sg-bench-periods sg-bench-guard-fail: test=limit passes at 51 periods 0.900 to 1.000 ns x 4 seeds; all 12 runs pass at 0.908 and 1.000 ns with the locked bench's workload line; the locked case fails on the guard
+sg131_vsweep,bench,,,,,,,4772b6f,the sign-off's Verilator build of the grade's bench at seed 1: test=limit passes at all 51 even-ps periods from 0.900 to 1.000 ns
+sg_release_try,signoff release,23.7,0.0,13.0,0,0,10736,4772b6f,signoff --release of the grade on the developers' build: SIGNOFF PASS with 30 checks; record 17 of 17; 3 of 3 faults
