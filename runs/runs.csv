@@ -72,3 +72,4 @@ sg131_record,signoff,23.7,0.0,13.0,0,0,10736,4772b6f,signoff --record on the gra
 sg131_periods,bench,,,,,,,4772b6f,make sg-bench-periods sg-bench-guard-fail: test=limit passes at 51 periods 0.900 to 1.000 ns x 4 seeds; all 12 runs pass at 0.908 and 1.000 ns with the locked bench's workload line; the locked case fails on the guard
 sg131_vsweep,bench,,,,,,,4772b6f,the sign-off's Verilator build of the grade's bench at seed 1: test=limit passes at all 51 even-ps periods from 0.900 to 1.000 ns
 sg_release_try,signoff release,23.7,0.0,13.0,0,0,10736,4772b6f,signoff --release of the grade on the developers' build: SIGNOFF PASS with 30 checks; record 17 of 17; 3 of 3 faults
+ci17,ci,,,,,,,bc0b593,.ci/run on a clean clone with an empty HOME beside run clean9: 13 steps pass in 17 min 44 s (ci-sg-model and sg-bench-ci added)
