@@ -73,3 +73,22 @@ sg131_periods,bench,,,,,,,4772b6f,make sg-bench-periods sg-bench-guard-fail: tes
 sg131_vsweep,bench,,,,,,,4772b6f,the sign-off's Verilator build of the grade's bench at seed 1: test=limit passes at all 51 even-ps periods from 0.900 to 1.000 ns
 sg_release_try,signoff release,23.7,0.0,13.0,0,0,10736,4772b6f,signoff --release of the grade on the developers' build: SIGNOFF PASS with 30 checks; record 17 of 17; 3 of 3 faults
 ci17,ci,,,,,,,bc0b593,.ci/run on a clean clone with an empty HOME beside run clean9: 13 steps pass in 17 min 44 s (ci-sg-model and sg-bench-ci added)
+sg_drc_seed1,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 1 on the grade's final layout: PASS (51 windows)
+sg_drc_seed2,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 2 on the grade's final layout: PASS (51 windows)
+sg_drc_seed3,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 3 on the grade's final layout: PASS (51 windows)
+sg_drc_seed4,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 4 on the grade's final layout: PASS (51 windows)
+sg_drc_seed5,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 5 on the grade's final layout: PASS (51 windows)
+sg_drc_seed6,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 6 on the grade's final layout: PASS (51 windows)
+sg_drc_seed7,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 7 on the grade's final layout: PASS (51 windows)
+sg_drc_seed8,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 8 on the grade's final layout: PASS (51 windows)
+sg_drc_seed9,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 9 on the grade's final layout: PASS (51 windows)
+sg_drc_seed10,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 10 on the grade's final layout: PASS (51 windows)
+sg_drc_seed11,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 11 on the grade's final layout: PASS (51 windows)
+sg_drc_seed12,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 12 on the grade's final layout: PASS (51 windows)
+sg_drc_seed13,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 13 on the grade's final layout: PASS (51 windows)
+sg_drc_seed14,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 14 on the grade's final layout: PASS (51 windows)
+sg_drc_seed15,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 15 on the grade's final layout: PASS (51 windows)
+sg_drc_seed16,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 16 on the grade's final layout: PASS (51 windows)
+sg_drc_seed17,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 17 on the grade's final layout: PASS (51 windows)
+sg_drc_seed18,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 18 on the grade's final layout: PASS (51 windows)
+sg_drc_windows,drc windows,,,,,,,8a4a371,make sg-drc-windows over the default draw of sg131_record and seeds 1 to 18: 222 of 252 windows judged, 30 not

@@ -2,9 +2,10 @@
 """Count the DRC windows that the sign-off's deck judged over several draws of one layout.
 
 The sign-off's DRC (signoff run ... --only drc --seed N) clips the layout into windows of about 10 um and judges a
-draw of them; each run folder's drc/ holds one GDS a window. A window's place is read from its via layers V1 to V3
+draw of them; each run folder's drc/ holds one GDS a window. A window's place is read from its via layers V1 to V7
 (--layers, the kit's GDS numbers), which are clipped to the window, while the cells' own layers overhang it and the
-straps and the outline run across the die: their joint extent must lie inside exactly one cell of a COLUMNS x ROWS
+straps and the outline run across the die (a window over a memory, which has no layout here, holds only the upper
+vias): their joint extent must lie inside exactly one cell of a COLUMNS x ROWS
 grid over the die, each cell widened by --tolerance um for the window's margin. A window that cannot be read or placed so fails the count;
 it is never skipped.
 
@@ -49,7 +50,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for its die area")
     parser.add_argument("--columns", type=int, default=18)
     parser.add_argument("--rows", type=int, default=14)
-    parser.add_argument("--layers", default="21/0,25/0,35/0", help="the via layers that are clipped to a window")
+    parser.add_argument("--layers", default="21/0,25/0,35/0,45/0,55/0,65/0,75/0",
+                        help="the via layers that are clipped to a window")
     parser.add_argument("--tolerance", type=float, default=1.0)
     parser.add_argument("runs", nargs="+", help="sign-off run folders, each with a drc/ folder")
     args = parser.parse_args()
