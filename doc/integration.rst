@@ -377,7 +377,9 @@ Release 1.3 is the block of release 1.2 (same RTL, function, ports, registers, l
 again from synthesis for clk_sym at 0.908 ns (1.101 GHz, 2.2 Gb/s), with clk_half at 1.816 ns and clk_qtr at
 3.632 ns from the same divider. clk_wr, clk_ring and scan shift are unchanged. It is not signed off: the locked
 bench's run ``test=limit`` of release 1.1 fails at 0.908 ns for a reason of the bench's own timing, and so coverage
-and mutants cannot run at the grade's period (README, section Release 1.3). Every layout target is met. The figures
+and mutants cannot run at the grade's period (README, section Release 1.3). Every layout target is met. Release
+1.3.1 signs the same layout off with the grade's own bench, whose in-flight case of that run is longer (README,
+section Release 1.3.1; runs clean9 and release9): the hand-off folder, views and figures below are the same. The figures
 below are those of runs clean8 and clean8b (``runs/clean8.rst``) unless another run is named.
 
 ``make sg-handoff`` writes the hand-off folder to ``build/speed_grade/build/flow/handoff``, with the same files as
