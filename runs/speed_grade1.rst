@@ -128,7 +128,7 @@ is the grade's RTL, so no layout, constraint or combinational change can move it
 locked. The bench built by sg_signoff1 was run with ``+test=limit +period_ns=P`` at every even picosecond from 0.908
 to 1.0 ns: it passes at 0.912, 0.918, 0.926 to 0.938 and every period from 0.942 to 1.0 ns, and fails at 0.908,
 0.910, 0.914, 0.916, 0.920 to 0.924 and 0.940 ns, where the clk_sym edges fall differently against the ring's. The
-other eleven runs pass at 0.908 ns. The five items that follow from this run stand in ``tb/pending``; the plan
+other eleven runs pass at 0.908 ns. The five items that follow from this run stood in ``tb/pending`` until release 1.3.1; the plan
 expected all bench runs to pass at 0.908 ns and counted the eleven runs of 1.0 only.
 
 Vectorless IR drop at FF
