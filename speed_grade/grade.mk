@@ -155,11 +155,11 @@ sg-view-changes-fail:
 	$(call check_fails,sg_view_ring_arc_to_sym,$(call sg_view_changes,$(SG_BAD_VIEWS)),FAIL .* is related to clk_sym, in the reference to clk_ring at FF)
 
 # release 1.3.1: the DRC deck's draws on the grade's layout. The deck judges 51 of the die's 252 windows of about
-# 10 um in a run; the whole sign-off makes the default draw, and make sg-drc-seeds makes the draws of seeds 1 to 18
-# (about 10 minutes and 3 GB each, SG_DRC_PARALLEL at a time), as on releases 1.0 to 1.2. Each stays in its own
-# folder. make sg-drc-windows counts the windows that the draws judged and lists those that none picked.
+# 10 um in a run; the whole sign-off makes the default draw, and make sg-drc-seeds makes the draws of seeds 1 to 30
+# (12 to 18 minutes and 3.3 GB each, SG_DRC_PARALLEL at a time): 1 to 18 as on releases 1.1 and 1.2, and 19 to 30
+# after release 1.3.1 for the windows that those left unjudged. Each stays in its own folder. make sg-drc-windows counts the windows that the draws judged and lists those that none picked.
 .PHONY: sg-drc-seeds sg-drc-windows sg-drc-windows-fail
-SG_DRC_SEEDS := $(shell seq 1 18)
+SG_DRC_SEEDS := $(shell seq 1 30)
 SG_DRC_PARALLEL ?= 3
 SG_DRC_RUNS := $(SG_RUN) $(foreach seed,$(SG_DRC_SEEDS),build/signoff/sg_drc_seed$(seed))
 sg-drc-seeds:
