@@ -47,12 +47,51 @@ def inside(axes, first, second):
 # --common: views whose tables span other slews and loads are compared at every point of either table that lies
 # inside the other's axes, each value read from the other table by the same bilinear interpolation; points of a
 # table outside the other's axes are counted and left out, and an arc with no common point fails
-def common_change(old, new, where, skipped):
+# --extrapolate (with --common): the points left out are compared too, each value read from the other table by
+# linear extrapolation from its two outermost points on each axis that the point lies beyond, as a timer reads a
+# table beyond its axes; they are counted with their largest distance beyond the other table's axes and reported on
+# their own lines, so that the interpolated comparison reads as without the option. A point further than
+# --within (ps or fF) beyond the other table's axes is too far to extrapolate, and fails
+def extrapolation_position(axis, value):
+    if axis is None or len(axis) == 1:
+        return 0, 0.0, 0.0
+    if value < axis[0]:
+        index, beyond = 0, axis[0] - value
+    elif value > axis[-1]:
+        index, beyond = len(axis) - 2, value - axis[-1]
+    else:
+        index, fraction = abstract.axis_position(axis, value)
+        return index, fraction, 0.0
+    return index, (value - axis[index]) / (axis[index + 1] - axis[index]), beyond
+
+
+def extrapolate(axes, table, first, second):
+    (row, down, beyond_first) = extrapolation_position(axes[0], first if first is not None else 0.0)
+    (column, across, beyond_second) = extrapolation_position(axes[1], second)
+    value = 0.0
+    for row_step, row_weight in ((0, 1 - down), (1, down)):
+        for column_step, column_weight in ((0, 1 - across), (1, across)):
+            if row_weight and column_weight:
+                value += row_weight * column_weight * table[row + row_step][column + column_step]
+    return value, max(beyond_first, beyond_second)
+
+
+def common_change(old, new, where, skipped, outside=None):
     worst, compared = (0.0, None), 0
     for one, other, sign in ((old, new, 1.0), (new, old, -1.0)):
         for first, second, value in table_points(one["axes"], one["table"]):
             if not inside(other["axes"], first, second):
                 skipped[0] += 1
+                if outside is not None:
+                    read, beyond = extrapolate(other["axes"], other["table"], first, second)
+                    change = sign * (read - value)
+                    outside["points"] += 1
+                    outside["beyond"] = max(outside["beyond"], beyond)
+                    if beyond > outside["within"]:
+                        outside["far"] += 1
+                    if abs(change) > abs(outside["worst"][0]):
+                        before, after = (value, value + change) if sign > 0 else (value - change, value)
+                        outside["worst"] = (change, (first, second, before, after))
                 continue
             compared += 1
             change = sign * (abstract.lookup(other["axes"], other["table"], first if first is not None else 0.0,
@@ -80,7 +119,7 @@ def change_at(old, new, check, at):
     return values[1] - values[0]
 
 
-def compare(corner, reference, handoff, report, shown, common=False, at=None):
+def compare(corner, reference, handoff, report, shown, common=False, at=None, extra=None):
     paths = [os.path.join(folder, "pdnp_%s.lib" % corner) for folder in (reference, handoff)]
     old, new = (abstract.liberty_arcs(abstract.read_liberty(path), path) for path in paths)
     if not old or not new:
@@ -92,6 +131,7 @@ def compare(corner, reference, handoff, report, shown, common=False, at=None):
         misses.append("%s arc of %s %s is in the new view only" % key)
     changes = []
     skipped = [0, 0]
+    outside = {"points": 0, "beyond": 0.0, "arcs": [], "far": 0, "within": extra} if extra is not None else None
     for key in sorted(set(old) & set(new)):
         if old[key]["related"] != new[key]["related"]:
             misses.append("%s arc of %s %s is related to %s, in the reference to %s"
@@ -99,7 +139,12 @@ def compare(corner, reference, handoff, report, shown, common=False, at=None):
             continue
         where = "%s %s %s at %s" % (key + (corner,))
         if common:
-            change, point = common_change(old[key], new[key], where, skipped)
+            if outside is not None:
+                outside["worst"] = (0.0, None)
+            change, point = common_change(old[key], new[key], where, skipped, outside)
+            if outside is not None and outside["worst"][1] is not None:
+                outside["arcs"].append((abs(outside["worst"][0]) - abs(change), outside["worst"][0], change, key,
+                                        outside["worst"][1]))
         else:
             change, point = largest_change(old[key], new[key], where)
         changes.append((abs(change), change, key, point))
@@ -113,6 +158,22 @@ def compare(corner, reference, handoff, report, shown, common=False, at=None):
     else:
         print("CHECK %s: %d arcs in both views, %d within %.2f ps at every point of the reference table, %d beyond"
               % (corner, len(changes), len(changes) - len(moved), report, len(moved)))
+    if outside is not None and outside["far"]:
+        misses.append("%d points lie more than %g beyond the other table's axes (at most %.3f), too far to extrapolate"
+                      % (outside["far"], outside["within"], outside["beyond"]))
+        print("FAIL %s at %s" % (misses[-1], corner))
+    if outside is not None:
+        larger = [entry for entry in outside["arcs"] if entry[0] > report]
+        largest = max((abs(entry[1]) for entry in outside["arcs"]), default=0.0)
+        print("EXTRAPOLATED %s: %d points outside the other table's axes, at most %.3f beyond them, compared by linear "
+              "extrapolation on %d arcs; largest change there %.2f ps; %d arcs moved there by more than %.2f ps beyond "
+              "their largest change inside" % (corner, outside["points"], outside["beyond"], len(outside["arcs"]),
+                                               largest, len(larger), report))
+        for excess, change, inner, (check, pin, edge), (first, second, before, after) in sorted(larger,
+                                                                                                 reverse=True)[:shown]:
+            print("EXTRAPOLATED %s %s %s %s: %+.2f ps at (%s, %g), %.2f to %.2f ps, against %+.2f ps inside"
+                  % (corner, check, pin, edge, change, "-" if first is None else "%g" % first, second, before, after,
+                     inner))
     # by port and kind of arc, so that a bus reads as one line
     groups = {}
     for size, change, (check, pin, edge), point in changes:
@@ -148,6 +209,10 @@ def compare(corner, reference, handoff, report, shown, common=False, at=None):
     print("FIGURE view_arcs_changed_%s %d" % (lower, len(moved)))
     print("FIGURE view_arc_largest_change_%s_ps %.2f" % (lower, max((entry[0] for entry in changes), default=0.0)))
     print("FIGURE view_arc_mismatches_%s %d" % (lower, len(misses)))
+    if outside is not None:
+        print("FIGURE view_points_extrapolated_%s %d" % (lower, outside["points"]))
+        print("FIGURE view_arc_largest_extrapolated_change_%s_ps %.2f"
+              % (lower, max((abs(entry[1]) for entry in outside["arcs"]), default=0.0)))
     return bool(misses)
 
 
@@ -161,7 +226,14 @@ def main():
     parser.add_argument("--at", default=None, help="SLEW,LOAD: also each arc's change at that point (ps, fF)")
     parser.add_argument("--common", action="store_true",
                         help="tables with other axes: compare at the points of each table inside the other's axes")
+    parser.add_argument("--extrapolate", action="store_true",
+                        help="with --common: compare the points left out too, by linear extrapolation")
+    parser.add_argument("--within", type=float, default=10.0,
+                        help="with --extrapolate: the farthest a point may lie beyond the other table's axes (ps, fF)")
     args = parser.parse_args()
+    if args.extrapolate and not args.common:
+        print("FAIL --extrapolate needs --common")
+        return 1
     failed = False
     for folder in (args.reference, args.handoff):
         if not os.path.isdir(folder):
@@ -170,7 +242,8 @@ def main():
     try:
         for corner in args.corners:
             failed |= compare(corner, args.reference, args.handoff, args.report, args.shown, args.common,
-                              [float(value) for value in args.at.split(",")] if args.at else None)
+                              [float(value) for value in args.at.split(",")] if args.at else None,
+                              args.within if args.extrapolate else None)
     except abstract.Failure as failure:
         print("FAIL %s" % failure)
         return 1

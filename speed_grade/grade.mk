@@ -154,6 +154,25 @@ sg-view-changes-fail:
 	@awk -f $(BAD)/ring_arc_to_sym.awk $(SG_FLOW)/handoff/pdnp_FF.lib > $(SG_BAD_VIEWS)/pdnp_FF.lib
 	$(call check_fails,sg_view_ring_arc_to_sym,$(call sg_view_changes,$(SG_BAD_VIEWS)),FAIL .* is related to clk_sym, in the reference to clk_ring at FF)
 
+# after release 1.3.1: the points of either table that lie outside the other's axes (up to 3.8 ps or fF beyond
+# them, at the ends of the slew and load axes), which --common leaves out, compared as well by linear extrapolation
+# of the other table (--extrapolate); a point more than 10 ps or fF beyond fails. Not part of make signoff.
+.PHONY: sg-view-extrapolated sg-view-extrapolated-fail
+SG_VIEW_EXTRAPOLATED := $(SG)/view_changes_extrapolated.txt
+sg-view-extrapolated:
+	$(call sg_view_changes,$(SG_FLOW)/handoff) --extrapolate --within 10 > $(SG_VIEW_EXTRAPOLATED); status=$$?; \
+	    grep -E '^(FAIL|CHECK|EXTRAPOLATED)' $(SG_VIEW_EXTRAPOLATED); echo "listed in $(SG_VIEW_EXTRAPOLATED)"; \
+	    exit $$status
+
+# its bad input: the grade's fast view with its last load point moved from 92.16 to 184.32 fF
+SG_BAD_AXIS_VIEWS := $(SG)/checks_bad/views_axis
+sg-view-extrapolated-fail: CHECKS = $(SG)/checks_bad
+sg-view-extrapolated-fail:
+	@rm -rf $(SG_BAD_AXIS_VIEWS) && mkdir -p $(SG_BAD_AXIS_VIEWS) && \
+	    ln -s $(abspath $(SG_FLOW))/handoff/pdnp_SS.lib $(SG_BAD_AXIS_VIEWS)/
+	@sed -f $(BAD)/load_axis_doubled.sed $(SG_FLOW)/handoff/pdnp_FF.lib > $(SG_BAD_AXIS_VIEWS)/pdnp_FF.lib
+	$(call check_fails,sg_view_load_axis_doubled,$(call sg_view_changes,$(SG_BAD_AXIS_VIEWS)) --extrapolate --within 10,FAIL .* points lie more than 10 beyond the other table.s axes .*at FF)
+
 # release 1.3.1: the DRC deck's draws on the grade's layout. The deck judges 51 of the die's 252 windows of about
 # 10 um in a run; the whole sign-off makes the default draw, and make sg-drc-seeds makes the draws of seeds 1 to 30
 # (12 to 18 minutes and 3.3 GB each, SG_DRC_PARALLEL at a time): 1 to 18 as on releases 1.1 and 1.2, and 19 to 30
