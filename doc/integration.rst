@@ -431,8 +431,12 @@ run clean9): no arc is lost or added and every arc keeps its related clock, at S
 slews and loads (the grade's output tables run from 0.39 to 92.16 fF, for example), so they are compared by
 interpolation: at every point of either table that lies inside the other's axes, the value is read from the other
 table bilinearly, as a timer reads it (126,711 points at SS and 131,229 at FF; 18,480 and 19,191 points outside the
-other table's axes are left out). Every arc's change is also read at one operating point, a 20 ps transition at the
-clock or related pin and at the constrained pin, and the constraints' output load of 4 fF:
+other table's axes are left out). Those points lie at most 3.8 ps or fF beyond the other table's axes, at the ends
+of the slew and load axes; compared by linear extrapolation of the other table (``make sg-view-extrapolated``, run
+sg_view_extrapolated), two arcs move there by more than 2 ps beyond their largest change over the common points,
+``scan_out[0]`` fall at SS at 0.125 fF (-74.6 and -69.4 ps, against -68.4 and +64.4 ps), and none at FF. Every
+arc's change is also read at one operating point, a 20 ps transition at the clock or related pin and at the
+constrained pin, and the constraints' output load of 4 fF:
 
 .. list-table::
    :header-rows: 1

@@ -105,6 +105,7 @@ sg_drc_seed28,signoff drc,,,,,0,,04fd4b1,signoff --only drc --seed 28 on the gra
 sg_drc_seed29,signoff drc,,,,,0,,04fd4b1,signoff --only drc --seed 29 on the grade's final layout after the release: PASS (51 windows)
 sg_drc_seed30,signoff drc,,,,,0,,04fd4b1,signoff --only drc --seed 30 on the grade's final layout after the release: PASS (51 windows)
 sg_drc_windows2,drc windows,,,,,,,04fd4b1,make sg-drc-windows over the default draw of sg131_record and seeds 1 to 30: 231 of 252 windows judged, 21 not
+sg_view_extrapolated,view comparison,,,,,,,219cc9e,make sg-view-extrapolated: 18480 SS and 19191 FF points outside the other table's axes (at most 3.804 beyond) compared by linear extrapolation; 2 arcs at SS move over 2 ps beyond their change inside; bad input fails
 clean9,signoff,23.7,0.0,13.0,0,0,10736,bc0b593,make signoff on a clean clone with an empty HOME (2 h 8 min 29 s): SIGNOFF PASS for pdnp pdnp_llr_limit pdnp_power_recovery and pdnp_speed_grade with records 17 of 17 and figures unchanged; every own check and bad input; EQUIVALENT x4; grade's bench periods and guard
 release9,signoff release,23.7,0.0,13.0,0,0,10736,bc0b593,signoff --release of pdnp_speed_grade on the clean9 build (22 min 12 s): SIGNOFF PASS with 29 checks; 3 of 3 faults; release 1.3.1
 ci18,ci,,,,,,,6a13dc3,.ci/run on a clean clone with an empty HOME alone on the machine: 13 steps pass in 17 min 7 s
