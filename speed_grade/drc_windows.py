@@ -10,6 +10,8 @@ grid over the die, each cell widened by --tolerance um for the window's margin. 
 it is never skipped.
 
 Prints each draw's windows, the windows judged by any draw, and those that no draw picked, by grid cell and place.
+With --instance (and --lef for the cells' sizes), also the grid cells that each named instance of the DEF overlaps,
+and the draws that judged each; a name that the DEF does not place, or a master that no LEF sizes, fails.
 """
 import argparse
 import glob
@@ -45,6 +47,30 @@ def place(path, die, columns, rows, layers, tolerance):
     return cells[0]
 
 
+def read_instances(def_file, names, units):
+    places = {}
+    for line in open(def_file):
+        fields = line.replace("(", " ").replace(")", " ").split()
+        # the DEF may escape a hierarchical name's dividers
+        if len(fields) >= 8 and fields[0] == "-" and fields[1].replace("\\", "") in names and fields[3] == "+" \
+                and fields[4] in ("PLACED", "FIXED"):
+            places[fields[1].replace("\\", "")] = (fields[2], float(fields[5]) / units, float(fields[6]) / units,
+                                                    fields[7])
+    return places
+
+
+def read_sizes(lef_files, masters):
+    sizes, macro = {}, None
+    for path in lef_files:
+        for line in open(path):
+            fields = line.split()
+            if fields[:1] == ["MACRO"]:
+                macro = fields[1]
+            elif fields[:1] == ["SIZE"] and macro in masters:
+                sizes[macro] = (float(fields[1]), float(fields[3]))
+    return sizes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for its die area")
@@ -53,6 +79,8 @@ def main():
     parser.add_argument("--layers", default="21/0,25/0,35/0,45/0,55/0,65/0,75/0",
                         help="the via layers that are clipped to a window")
     parser.add_argument("--tolerance", type=float, default=1.0)
+    parser.add_argument("--instance", action="append", default=[], help="an instance of the DEF to place in the grid")
+    parser.add_argument("--lef", action="append", default=[], help="a LEF that sizes the instances' masters")
     parser.add_argument("runs", nargs="+", help="sign-off run folders, each with a drc/ folder")
     args = parser.parse_args()
 
@@ -98,6 +126,33 @@ def main():
             if (column, row) not in judged:
                 print("UNJUDGED column %d row %d: x %.2f to %.2f um, y %.2f to %.2f um"
                       % (column, row, column * width, (column + 1) * width, row * height, (row + 1) * height))
+    if args.instance:
+        places = read_instances(args.def_file, set(args.instance), units)
+        sizes = read_sizes(args.lef, {place[0] for place in places.values()})
+        for name in args.instance:
+            if name not in places:
+                print("FAIL instance %s is not placed in %s" % (name, args.def_file))
+                failed += 1
+                continue
+            master, x, y, orient = places[name]
+            if master not in sizes:
+                print("FAIL no LEF sizes %s, the master of %s" % (master, name))
+                failed += 1
+                continue
+            # a quarter turn swaps the outline
+            w, h = sizes[master][::-1] if orient in ("E", "W", "FE", "FW") else sizes[master]
+            for column in range(int(x // width), int((x + w) // width) + 1):
+                for row in range(int(y // height), int((y + h) // height) + 1):
+                    if column >= args.columns or row >= args.rows:
+                        continue
+                    share = (min(x + w, (column + 1) * width) - max(x, column * width)) * \
+                        (min(y + h, (row + 1) * height) - max(y, row * height)) / (w * h)
+                    if share <= 0:
+                        continue
+                    draws = judged.get((column, row), [])
+                    print("INSTANCE %s (%s at %.3f, %.3f um): %.0f%% of it in column %d row %d, %s"
+                          % (name, master, x, y, 100 * share, column, row,
+                             "judged by %d draws (%s)" % (len(draws), ", ".join(draws)) if draws else "judged by no draw"))
     print("FIGURE drc_windows_judged %d" % len(judged))
     print("FIGURE drc_windows_unjudged %d" % (total - len(judged)))
     return 1 if failed else 0
