@@ -11,7 +11,9 @@ it is never skipped.
 
 Prints each draw's windows, the windows judged by any draw, and those that no draw picked, by grid cell and place.
 With --instance (and --lef for the cells' sizes), also the grid cells that each named instance of the DEF overlaps,
-and the draws that judged each; a name that the DEF does not place, or a master that no LEF sizes, fails.
+and the draws that judged each; a name that the DEF does not place, or a master that no LEF sizes, fails. With
+--new-since REFERENCE_DEF, the same for every instance of the DEF whose name the reference does not hold (fillers,
+decaps and taps aside), counted by grid cell: the windows that hold an ECO's new cells, and which were judged.
 """
 import argparse
 import glob
@@ -47,16 +49,44 @@ def place(path, die, columns, rows, layers, tolerance):
     return cells[0]
 
 
+# name: (master, x, y, orientation) of the COMPONENTS section, for the names given or (names None) every one; the
+# DEF may escape a hierarchical name's dividers. A component whose place cannot be read fails.
 def read_instances(def_file, names, units):
-    places = {}
+    places, inside = {}, False
     for line in open(def_file):
         fields = line.replace("(", " ").replace(")", " ").split()
-        # the DEF may escape a hierarchical name's dividers
-        if len(fields) >= 8 and fields[0] == "-" and fields[1].replace("\\", "") in names and fields[3] == "+" \
-                and fields[4] in ("PLACED", "FIXED"):
-            places[fields[1].replace("\\", "")] = (fields[2], float(fields[5]) / units, float(fields[6]) / units,
-                                                    fields[7])
+        if fields[:1] == ["COMPONENTS"]:
+            inside = True
+        elif fields[:2] == ["END", "COMPONENTS"]:
+            break
+        elif inside and fields[:1] == ["-"]:
+            name = fields[1].replace("\\", "")
+            if names is not None and name not in names:
+                continue
+            status = next((index for index, field in enumerate(fields) if field in ("PLACED", "FIXED")), None)
+            if status is None or len(fields) < status + 4:
+                raise ValueError("%s: the place of %s is not on its first line" % (def_file, name))
+            places[name] = (fields[2], float(fields[status + 1]) / units, float(fields[status + 2]) / units,
+                            fields[status + 3])
     return places
+
+
+def overlaps(x, y, w, h, width, height, columns, rows):
+    for column in range(int(x // width), int((x + w) // width) + 1):
+        for row in range(int(y // height), int((y + h) // height) + 1):
+            if column >= columns or row >= rows:
+                continue
+            share = (min(x + w, (column + 1) * width) - max(x, column * width)) * \
+                (min(y + h, (row + 1) * height) - max(y, row * height)) / (w * h)
+            if share > 0:
+                yield column, row, share
+
+
+def outline(place, sizes):
+    master, x, y, orient = place
+    # a quarter turn swaps the outline
+    w, h = sizes[master][::-1] if orient in ("E", "W", "FE", "FW") else sizes[master]
+    return x, y, w, h
 
 
 def read_sizes(lef_files, masters):
@@ -81,6 +111,7 @@ def main():
     parser.add_argument("--tolerance", type=float, default=1.0)
     parser.add_argument("--instance", action="append", default=[], help="an instance of the DEF to place in the grid")
     parser.add_argument("--lef", action="append", default=[], help="a LEF that sizes the instances' masters")
+    parser.add_argument("--new-since", help="a reference DEF: place the instances that it does not hold")
     parser.add_argument("runs", nargs="+", help="sign-off run folders, each with a drc/ folder")
     args = parser.parse_args()
 
@@ -128,7 +159,7 @@ def main():
                       % (column, row, column * width, (column + 1) * width, row * height, (row + 1) * height))
     if args.instance:
         places = read_instances(args.def_file, set(args.instance), units)
-        sizes = read_sizes(args.lef, {place[0] for place in places.values()})
+        sizes = read_sizes(args.lef, {where[0] for where in places.values()})
         for name in args.instance:
             if name not in places:
                 print("FAIL instance %s is not placed in %s" % (name, args.def_file))
@@ -139,20 +170,43 @@ def main():
                 print("FAIL no LEF sizes %s, the master of %s" % (master, name))
                 failed += 1
                 continue
-            # a quarter turn swaps the outline
-            w, h = sizes[master][::-1] if orient in ("E", "W", "FE", "FW") else sizes[master]
-            for column in range(int(x // width), int((x + w) // width) + 1):
-                for row in range(int(y // height), int((y + h) // height) + 1):
-                    if column >= args.columns or row >= args.rows:
-                        continue
-                    share = (min(x + w, (column + 1) * width) - max(x, column * width)) * \
-                        (min(y + h, (row + 1) * height) - max(y, row * height)) / (w * h)
-                    if share <= 0:
-                        continue
-                    draws = judged.get((column, row), [])
-                    print("INSTANCE %s (%s at %.3f, %.3f um): %.0f%% of it in column %d row %d, %s"
-                          % (name, master, x, y, 100 * share, column, row,
-                             "judged by %d draws (%s)" % (len(draws), ", ".join(draws)) if draws else "judged by no draw"))
+            for column, row, share in overlaps(*outline(places[name], sizes), width, height, args.columns, args.rows):
+                draws = judged.get((column, row), [])
+                print("INSTANCE %s (%s at %.3f, %.3f um): %.0f%% of it in column %d row %d, %s"
+                      % (name, master, x, y, 100 * share, column, row,
+                         "judged by %d draws (%s)" % (len(draws), ", ".join(draws)) if draws else "judged by no draw"))
+    if args.new_since:
+        try:
+            reference = read_instances(args.new_since, None, units)
+            places = read_instances(args.def_file, None, units)
+        except (OSError, ValueError) as error:
+            print("FAIL %s" % error)
+            return 1
+        new = {name: where for name, where in places.items() if name not in reference
+               and not where[0].startswith(("FILLER", "DECAP", "TAPCELL"))}
+        if not reference or not new:
+            print("FAIL %d instances in %s, %d new ones in %s" % (len(reference), args.new_since, len(new),
+                                                                    args.def_file))
+            return 1
+        sizes = read_sizes(args.lef, {where[0] for where in new.values()})
+        cells = {}
+        for name, where in sorted(new.items()):
+            if where[0] not in sizes:
+                print("FAIL no LEF sizes %s, the master of %s" % (where[0], name))
+                failed += 1
+                continue
+            for column, row, share in overlaps(*outline(where, sizes), width, height, args.columns, args.rows):
+                cells.setdefault((column, row), []).append(name)
+        held = sorted(cells)
+        print("NEW %d instances of %s that %s does not hold (fillers, decaps and taps aside) lie in %d grid cells, "
+              "%d of them judged" % (len(new), args.def_file, args.new_since, len(held),
+                                     sum(1 for cell in held if cell in judged)))
+        for column, row in held:
+            draws = judged.get((column, row), [])
+            print("NEW column %d row %d: %d new instances, %s" % (column, row, len(cells[(column, row)]),
+                  "judged by %d draws" % len(draws) if draws else "judged by no draw"))
+        print("FIGURE drc_new_cell_windows %d" % len(held))
+        print("FIGURE drc_new_cell_windows_unjudged %d" % sum(1 for cell in held if cell not in judged))
     print("FIGURE drc_windows_judged %d" % len(judged))
     print("FIGURE drc_windows_unjudged %d" % (total - len(judged)))
     return 1 if failed else 0

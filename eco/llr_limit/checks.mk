@@ -47,3 +47,31 @@ eco-view-changes-fail: eco-handoff
 # one check on the ECO, such as make eco-check-loop
 eco-check-%: eco-copy
 	$(MAKE) --no-print-directory $(ECO_VARIABLES) check-$*
+
+# after release 1.3.1: the DRC deck's draws on the 1.1 layout, counted as on the grade's. The default draw is that of
+# the 1.1 sign-off run, and make eco-drc-seeds makes the draws of seeds 1 to 30 (about 12 minutes and 3.3 GB each,
+# ECO_DRC_PARALLEL at a time), each in its own folder. make eco-drc-windows counts the windows that the draws
+# judged, lists those that none picked, and the grid cells that hold the cells that the ECO added (those of the 1.1
+# layout whose names the 1.0 layout does not hold; speed_grade/drc_windows.py --new-since), with the draws that
+# judged each. Neither is part of make signoff.
+.PHONY: eco-drc-seeds eco-drc-windows eco-drc-windows-fail
+ECO_DRC_SEEDS := $(shell seq 1 30)
+ECO_DRC_PARALLEL ?= 5
+ECO_DRC_RUNS := build/signoff/pdnp_llr_limit $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/eco_drc_seed$(seed))
+ECO_CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# $(1) run folders, $(2) the reference layout
+eco_drc_windows = python3 speed_grade/drc_windows.py --def $(ECO_FINAL).def $(addprefix --lef ,$(ECO_CELL_LEFS)) \
+    --new-since $(2) $(1)
+eco-drc-seeds:
+	printf '%s\n' $(ECO_DRC_SEEDS) | xargs -P $(ECO_DRC_PARALLEL) -I SEED sh -c \
+	    'signoff run signoff/pdnp_llr_limit.toml --only drc --seed SEED -j 3 --out build/signoff/eco_drc_seedSEED \
+	     > build/signoff/eco_drc_seedSEED.log 2>&1; tail -1 build/signoff/eco_drc_seedSEED.log'
+
+eco-drc-windows:
+	$(call eco_drc_windows,$(ECO_DRC_RUNS),$(FINAL).def) > $(EB)/drc_windows.txt; status=$$?; \
+	    grep -v '^UNJUDGED' $(EB)/drc_windows.txt; echo "listed in $(EB)/drc_windows.txt"; exit $$status
+
+# its bad input: the 1.1 layout as its own reference, which leaves no new cell
+eco-drc-windows-fail: CHECKS = $(EB)/checks_bad
+eco-drc-windows-fail:
+	$(call check_fails,eco_drc_window_no_new_cell,$(call eco_drc_windows,build/signoff/pdnp_llr_limit,$(ECO_FINAL).def),FAIL [0-9]* instances in .*15_eco_final.def. 0 new ones)

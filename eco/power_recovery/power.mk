@@ -81,8 +81,8 @@ pr-vt-gain:
 # die's 252 windows of about 10 um in a run; the default draw is that of the 1.2 sign-off run, and make pr-drc-seeds
 # makes the draws of seeds 1 to 30 (12 to 15 minutes and 3.3 GB each, PR_DRC_PARALLEL at a time), each in its own
 # folder. make pr-drc-windows counts the windows that the draws judged, lists those that none picked, and names the
-# draws that judged the grid cells of the four cells that 1.2 added (speed_grade/drc_windows.py --instance). Neither
-# is part of make signoff.
+# draws that judged the grid cells of the four cells that 1.2 added (speed_grade/drc_windows.py --instance, and
+# --new-since the 1.1 layout, which must find the same four). Neither is part of make signoff.
 .PHONY: pr-drc-seeds pr-drc-windows pr-drc-windows-fail
 PR_DRC_SEEDS := $(shell seq 1 30)
 PR_DRC_PARALLEL ?= 5
@@ -90,18 +90,19 @@ PR_DRC_RUNS := $(PR_FINAL_RUN) $(foreach seed,$(PR_DRC_SEEDS),build/signoff/pr_d
 PR_NEW_CELLS := $(foreach memory,u_coef_ram0 u_coef_ram1,$(addprefix u_loader/$(memory)/u_clock_gate/,u_enable u_gate))
 # $(1) instances, $(2) run folders
 pr_drc_windows = python3 speed_grade/drc_windows.py --def $(PR_FINAL_DEF) $(addprefix --lef ,$(PR_LEFS)) \
-    $(addprefix --instance ,$(1)) $(2)
+    $(addprefix --instance ,$(1)) --new-since $(3) $(2)
 pr-drc-seeds:
 	printf '%s\n' $(PR_DRC_SEEDS) | xargs -P $(PR_DRC_PARALLEL) -I SEED sh -c \
 	    'signoff run signoff/pdnp_power_recovery.toml --only drc --seed SEED -j 3 --out build/signoff/pr_drc_seedSEED \
 	     > build/signoff/pr_drc_seedSEED.log 2>&1; tail -1 build/signoff/pr_drc_seedSEED.log'
 
 pr-drc-windows:
-	$(call pr_drc_windows,$(PR_NEW_CELLS),$(PR_DRC_RUNS)) > $(PR)/drc_windows.txt; status=$$?; \
+	$(call pr_drc_windows,$(PR_NEW_CELLS),$(PR_DRC_RUNS),$(ECO_FINAL).def) > $(PR)/drc_windows.txt; status=$$?; \
 	    grep -v '^UNJUDGED' $(PR)/drc_windows.txt; echo "listed in $(PR)/drc_windows.txt"; exit $$status
 
-# its bad input: a new cell's name that the layout does not hold
+# its bad inputs: a new cell's name that the layout does not hold, and the 1.2 layout as its own reference
 pr-drc-windows-fail: CHECKS = $(PR_BAD)
 pr-drc-windows-fail:
 	$(call check_fails,pr_drc_window_cell_missing,$(call pr_drc_windows,u_loader/u_coef_ram0/u_clock_gate/u_missing,\
-	    $(PR_FINAL_RUN)),FAIL instance u_loader/u_coef_ram0/u_clock_gate/u_missing is not placed)
+	    $(PR_FINAL_RUN),$(ECO_FINAL).def),FAIL instance u_loader/u_coef_ram0/u_clock_gate/u_missing is not placed)
+	$(call check_fails,pr_drc_window_no_new_cell,$(call pr_drc_windows,,$(PR_FINAL_RUN),$(PR_FINAL_DEF)),FAIL [0-9]* instances in .*20_pr_final.def. 0 new ones)
