@@ -86,15 +86,15 @@ pr-vt-gain:
 .PHONY: pr-drc-seeds pr-drc-windows pr-drc-windows-fail
 PR_DRC_SEEDS := $(shell seq 1 30)
 PR_DRC_PARALLEL ?= 5
-PR_DRC_RUNS := $(PR_FINAL_RUN) $(foreach seed,$(PR_DRC_SEEDS),build/signoff/pr_drc_seed$(seed))
+PR_DRC_RUNS := $(PR_FINAL_RUN) $(foreach seed,$(PR_DRC_SEEDS),build/signoff/pr_drc2_seed$(seed))
 PR_NEW_CELLS := $(foreach memory,u_coef_ram0 u_coef_ram1,$(addprefix u_loader/$(memory)/u_clock_gate/,u_enable u_gate))
 # $(1) instances, $(2) run folders
 pr_drc_windows = python3 speed_grade/drc_windows.py --def $(PR_FINAL_DEF) $(addprefix --lef ,$(PR_LEFS)) \
     $(addprefix --instance ,$(1)) --new-since $(3) $(2)
 pr-drc-seeds:
 	printf '%s\n' $(PR_DRC_SEEDS) | xargs -P $(PR_DRC_PARALLEL) -I SEED sh -c \
-	    'signoff run signoff/pdnp_power_recovery.toml --only drc --seed SEED -j 3 --out build/signoff/pr_drc_seedSEED \
-	     > build/signoff/pr_drc_seedSEED.log 2>&1; tail -1 build/signoff/pr_drc_seedSEED.log'
+	    'signoff run signoff/pdnp_power_recovery.toml --only drc --seed SEED -j 3 --out build/signoff/pr_drc2_seedSEED \
+	     > build/signoff/pr_drc2_seedSEED.log 2>&1; tail -1 build/signoff/pr_drc2_seedSEED.log'
 
 pr-drc-windows:
 	$(call pr_drc_windows,$(PR_NEW_CELLS),$(PR_DRC_RUNS),$(ECO_FINAL).def) > $(PR)/drc_windows.txt; status=$$?; \
