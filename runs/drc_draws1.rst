@@ -1,0 +1,46 @@
+DRC draws on the layouts of releases 1.2 and 1.1 after release 1.3.1
+=====================================================================
+
+The sign-off's DRC deck judges 51 of a die's 252 windows of about 10 um in a run, and ``--seed`` draws others. The
+records of releases 1.1 and 1.2 counted the windows that their draws judged with one-off scripts that are not part of
+the project, so their counts were approximate, and whether the window of the 1.2 gate of ``u_coef_ram0`` was judged
+was not known. After release 1.3.1 the draws ran again on the developers' build, whose 1.1 and 1.2 layouts are those
+of run clean8 (the 1.2 final DEF is byte for byte that of run clean9), and ``speed_grade/drc_windows.py`` counted them
+as on the grade: each window file is placed by the extent of its via layers V1 to V7 in an 18 by 14 grid over the
+die, a file that cannot be placed fails the count, and the cells that an ECO added (those whose names the layout
+before it does not hold, fillers, decaps and taps aside) are placed in the same grid by their outline from the LEF.
+No layout, configuration or release file changed; none of these runs is part of ``make signoff``.
+
+Release 1.2 (runs pr_drc2_seed1 to 30, pr_drc_windows)
+------------------------------------------------------
+
+``signoff run signoff/pdnp_power_recovery.toml --only drc --seed N -j 3`` for N from 1 to 30 (the runs that ``make
+pr-drc-seeds`` now makes, started by hand at commit 8925f65, five at a time; 606 to 819 s of deck each, about 19
+minutes a round of five, 72 minutes in all) passed in every run, with 0 violations in its 51 windows and 66,587 to
+71,490 markers in the 11 to 15 rules that stock blocks break too, not judged. ``make pr-drc-windows`` (run
+pr_drc_windows, commit 2edbd00) over these 30 draws and the default draw of run clean8's 1.2 sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Windows judged, default draw and seeds 1 to 18
+     - 221 of 252 (the record of 1.2 gave 204 to 210 for the same seeds, counted by other means)
+   * - Windows judged, default draw and seeds 1 to 30
+     - 230 of 252
+   * - The four cells that 1.2 added (``--new-since`` the 1.1 layout finds the same four)
+     - in 3 grid cells, all judged: the gate of ``u_coef_ram0`` at (19.9, 39.7) um in column 2 of row 4 by 5 draws
+       (seeds 7, 9, 21, 26 and 30), the gate of ``u_coef_ram1`` in column 3 of row 4 by 4 (seeds 12, 17, 18 and
+       26), and both AO21 enables in column 6 of row 3 by 9
+   * - Windows that no draw picked
+     - 22: 14 in the three rows along the south edge, where the memories stand (row 0: columns 0, 2, 3, 5, 12, 17;
+       row 1: 0, 2, 12, 17; row 2: 0, 1, 12, 17), 3 in row 3 (columns 0, 4, 17), 1 more in the east column (row 5)
+       and 4 more in the west (columns 0 and 1 of row 12, columns 0 and 2 of row 13)
+
+Columns count from the west and rows from the south; the list is ``build/eco/power_recovery/drc_windows.txt``. The
+threshold swaps of 1.2 change implant layers across the block, and the 22 windows that no draw picked have not been
+judged by the deck on the 1.2 layout. ``make pr-drc-windows-fail`` gives the count two bad inputs, a new cell's name
+that the layout does not hold and the 1.2 layout as its own reference (no new cell), and both fail: 'FAIL instance
+u_loader/u_coef_ram0/u_clock_gate/u_missing is not placed in build/eco/power_recovery/flow/20_pr_final.def' and
+'FAIL 428452 instances in build/eco/power_recovery/flow/20_pr_final.def, 0 new ones in ...'.
