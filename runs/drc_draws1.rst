@@ -44,3 +44,36 @@ judged by the deck on the 1.2 layout. ``make pr-drc-windows-fail`` gives the cou
 that the layout does not hold and the 1.2 layout as its own reference (no new cell), and both fail: 'FAIL instance
 u_loader/u_coef_ram0/u_clock_gate/u_missing is not placed in build/eco/power_recovery/flow/20_pr_final.def' and
 'FAIL 428452 instances in build/eco/power_recovery/flow/20_pr_final.def, 0 new ones in ...'.
+
+Release 1.1 (runs eco_drc_seed1 to 20, eco_drc_windows)
+-------------------------------------------------------
+
+``make eco-drc-seeds ECO_DRC_PARALLEL=4`` (``signoff run signoff/pdnp_llr_limit.toml --only drc --seed N -j 3`` for N
+from 1 to 20, at commit 2369325, four at a time; 652 to 707 s of deck each, 58 minutes in all) passed in every run,
+with 0 violations in its 51 windows and 66,592 to 71,489 markers in the 11 to 15 rules that stock blocks break too,
+not judged. ``make eco-drc-windows`` (run eco_drc_windows, commit a3d562f) over these 20 draws and the default draw
+of run clean8's 1.1 sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Windows judged, default draw and seeds 1 to 18
+     - 221 of 252 (the record of 1.1 gave about 218 for the same seeds, counted by other means)
+   * - Windows judged, default draw and seeds 1 to 20
+     - 223 of 252
+   * - The cells that the ECO added (547 instances of the 1.1 layout whose names the 1.0 layout does not hold)
+     - in 49 grid cells, 47 of them judged, by 2 to 12 draws each; the two that no draw picked lie side by side in
+       row 2, columns 11 and 12 (x 107.6 to 127.1 um, y 19.4 to 29.1 um), and hold 13 new cells (5 and 8), the two
+       windows that the record of 1.1 named
+   * - Windows that no draw picked
+     - 29: 20 in the three rows along the south edge (row 0: columns 0, 1, 2, 3, 5, 12, 14, 17; row 1: 0, 1, 2, 12,
+       17; row 2: 0, 1, 3, 11, 12, 15, 17), 3 in row 3 (columns 0, 4, 17), 1 in the west column (row 4), 1 in the
+       east (row 5) and 4 more in the west (columns 0 and 1 of row 12, columns 0 and 2 of row 13)
+
+The list is ``build/eco/llr_limit/drc_windows.txt``. The 29 windows, the two with new cells among them, have not
+been judged by the deck on the 1.1 layout. Seeds 21 to 30 were not run on it, for the time that this session had.
+The count finds 547 new instances where the record of 1.1 counted 545 new cells by other means. ``make
+eco-drc-windows-fail`` (the 1.1 layout as its own reference, so no new cell) fails with 'FAIL 428486 instances in
+build/eco/llr_limit/flow/15_eco_final.def, 0 new ones in ...'.
