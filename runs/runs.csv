@@ -161,3 +161,4 @@ eco_drc_windows,drc windows,,,,,,,a3d562f,make eco-drc-windows over the default 
 clean9,signoff,23.7,0.0,13.0,0,0,10736,bc0b593,make signoff on a clean clone with an empty HOME (2 h 8 min 29 s): SIGNOFF PASS for pdnp pdnp_llr_limit pdnp_power_recovery and pdnp_speed_grade with records 17 of 17 and figures unchanged; every own check and bad input; EQUIVALENT x4; grade's bench periods and guard
 release9,signoff release,23.7,0.0,13.0,0,0,10736,bc0b593,signoff --release of pdnp_speed_grade on the clean9 build (22 min 12 s): SIGNOFF PASS with 29 checks; 3 of 3 faults; release 1.3.1
 ci18,ci,,,,,,,6a13dc3,.ci/run on a clean clone with an empty HOME alone on the machine: 13 steps pass in 17 min 7 s
+ci19,ci,,,,,,,aaf4012,.ci/run on a clean clone with an empty HOME beside the 1.0 DRC draws (four at a time): 13 steps pass in 15 min 40 s
