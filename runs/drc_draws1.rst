@@ -1,15 +1,15 @@
-DRC draws on the layouts of releases 1.2 and 1.1 after release 1.3.1
-=====================================================================
+DRC draws on the layouts of releases 1.2, 1.1 and 1.0 after release 1.3.1
+==========================================================================
 
 The sign-off's DRC deck judges 51 of a die's 252 windows of about 10 um in a run, and ``--seed`` draws others. The
-records of releases 1.1 and 1.2 counted the windows that their draws judged with one-off scripts that are not part of
-the project, so their counts were approximate, and whether the window of the 1.2 gate of ``u_coef_ram0`` was judged
-was not known. After release 1.3.1 the draws ran again on the developers' build, whose 1.1 and 1.2 layouts are those
-of run clean8 (the 1.2 final DEF is byte for byte that of run clean9), and ``speed_grade/drc_windows.py`` counted them
-as on the grade: each window file is placed by the extent of its via layers V1 to V7 in an 18 by 14 grid over the
-die, a file that cannot be placed fails the count, and the cells that an ECO added (those whose names the layout
-before it does not hold, fillers, decaps and taps aside) are placed in the same grid by their outline from the LEF.
-No layout, configuration or release file changed; none of these runs is part of ``make signoff``.
+records of releases 1.0, 1.1 and 1.2 counted the windows that their draws judged with one-off scripts that are not
+part of the project, so their counts were approximate, and whether the window of the 1.2 gate of ``u_coef_ram0`` was
+judged was not known. After release 1.3.1 the draws ran again on the developers' build, whose 1.0, 1.1 and 1.2 layouts
+are those of run clean8 (the 1.2 final DEF is byte for byte that of run clean9), and ``speed_grade/drc_windows.py``
+counted them as on the grade: each window file is placed by the extent of its via layers V1 to V7 in an 18 by 14 grid
+over the die, a file that cannot be placed fails the count, and the cells that an ECO added (those whose names the
+layout before it does not hold, fillers, decaps and taps aside) are placed in the same grid by their outline from the
+LEF. No layout, configuration or release file changed; none of these runs is part of ``make signoff``.
 
 Release 1.2 (runs pr_drc2_seed1 to 30, pr_drc_windows)
 ------------------------------------------------------
@@ -77,3 +77,34 @@ been judged by the deck on the 1.1 layout. Seeds 21 to 30 were not run on it, fo
 The count finds 547 new instances where the record of 1.1 counted 545 new cells by other means. ``make
 eco-drc-windows-fail`` (the 1.1 layout as its own reference, so no new cell) fails with 'FAIL 428486 instances in
 build/eco/llr_limit/flow/15_eco_final.def, 0 new ones in ...'.
+
+Release 1.0 (runs drc_seed1 to 25, drc_windows)
+-----------------------------------------------
+
+``make drc-seeds DRC_PARALLEL=4`` (``signoff run signoff/pdnp.toml --only drc --seed N -j 3`` for N from 1 to 25, the
+seeds of the 1.0 record, at commit a3d562f, four at a time; 557 to 707 s of deck each, 72 minutes in all, CI run ci19
+beside the first 23 minutes) passed in every run, with 0 violations in its 51 windows and 67,141 to 70,935 markers in
+the 11 to 15 rules that stock blocks break too, not judged. ``make drc-windows`` (run drc_windows, commit c64719e)
+over these 25 draws and the default draw of run clean8's 1.0 sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Windows judged, default draw and seeds 1 to 18
+     - 221 of 252
+   * - Windows judged, default draw and seeds 1 to 25
+     - 227 of 252 (the record of 1.0 gave 213 for the same seeds, counted by other means)
+   * - Windows that no draw picked
+     - 25: 16 in the three rows along the south edge (row 0: columns 0, 1, 2, 3, 5, 12, 14, 17; row 1: 0, 2, 12, 17;
+       row 2: 0, 1, 12, 17), 4 in row 3 (columns 0, 1, 4, 17), 1 more in the east column (row 5) and 4 more in the
+       west (columns 0 and 1 of row 12, columns 0 and 2 of row 13)
+
+The list is ``build/checks/drc_windows.txt``. The 25 windows have not been judged by the deck on the 1.0 layout.
+The count's bad input is that of the grade (``make sg-drc-windows-fail``, a window file cut short), since the script
+is the same.
+
+On all three layouts, and on the grade's, the windows that no draw picked lie along the die's edges and in the rows
+of the memories along the south edge, and more draws add few of them: on 1.2, seeds 19 to 30 added 9 windows to the
+221 of the first 19 draws, and on 1.0 seeds 19 to 25 added 6.

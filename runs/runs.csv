@@ -158,6 +158,32 @@ eco_drc_seed18,signoff drc,,,,,0,,2369325,signoff --only drc --seed 18 on the 1.
 eco_drc_seed19,signoff drc,,,,,0,,2369325,signoff --only drc --seed 19 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
 eco_drc_seed20,signoff drc,,,,,0,,2369325,signoff --only drc --seed 20 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
 eco_drc_windows,drc windows,,,,,,,a3d562f,make eco-drc-windows over the default draw of clean8's 1.1 run and seeds 1 to 20: 223 of 252 windows judged, 29 not; 47 of the 49 windows with new cells judged (2 with 13 cells not)
+drc_seed1,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 1 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed2,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 2 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed3,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 3 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed4,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 4 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed5,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 5 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed6,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 6 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed7,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 7 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed8,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 8 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed9,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 9 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed10,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 10 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed11,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 11 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed12,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 12 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed13,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 13 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed14,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 14 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed15,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 15 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed16,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 16 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed17,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 17 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed18,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 18 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed19,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 19 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed20,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 20 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed21,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 21 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed22,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 22 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed23,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 23 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed24,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 24 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed25,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 25 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_windows,drc windows,,,,,,,c64719e,make drc-windows over the default draw of clean8's 1.0 run and seeds 1 to 25: 227 of 252 windows judged, 25 not
 clean9,signoff,23.7,0.0,13.0,0,0,10736,bc0b593,make signoff on a clean clone with an empty HOME (2 h 8 min 29 s): SIGNOFF PASS for pdnp pdnp_llr_limit pdnp_power_recovery and pdnp_speed_grade with records 17 of 17 and figures unchanged; every own check and bad input; EQUIVALENT x4; grade's bench periods and guard
 release9,signoff release,23.7,0.0,13.0,0,0,10736,bc0b593,signoff --release of pdnp_speed_grade on the clean9 build (22 min 12 s): SIGNOFF PASS with 29 checks; 3 of 3 faults; release 1.3.1
 ci18,ci,,,,,,,6a13dc3,.ci/run on a clean clone with an empty HOME alone on the machine: 13 steps pass in 17 min 7 s
