@@ -45,8 +45,8 @@ that the layout does not hold and the 1.2 layout as its own reference (no new ce
 u_loader/u_coef_ram0/u_clock_gate/u_missing is not placed in build/eco/power_recovery/flow/20_pr_final.def' and
 'FAIL 428452 instances in build/eco/power_recovery/flow/20_pr_final.def, 0 new ones in ...'.
 
-Release 1.1 (runs eco_drc_seed1 to 20, eco_drc_windows)
--------------------------------------------------------
+Release 1.1 (runs eco_drc_seed1 to 30, eco_drc_windows, eco_drc_windows2)
+------------------------------------------------------------------------
 
 ``make eco-drc-seeds ECO_DRC_PARALLEL=4`` (``signoff run signoff/pdnp_llr_limit.toml --only drc --seed N -j 3`` for N
 from 1 to 20, at commit 2369325, four at a time; 652 to 707 s of deck each, 58 minutes in all) passed in every run,
@@ -72,8 +72,29 @@ of run clean8's 1.1 sign-off:
        17; row 2: 0, 1, 3, 11, 12, 15, 17), 3 in row 3 (columns 0, 4, 17), 1 in the west column (row 4), 1 in the
        east (row 5) and 4 more in the west (columns 0 and 1 of row 12, columns 0 and 2 of row 13)
 
-The list is ``build/eco/llr_limit/drc_windows.txt``. The 29 windows, the two with new cells among them, have not
-been judged by the deck on the 1.1 layout. Seeds 21 to 30 were not run on it, for the time that this session had.
+The list was ``build/eco/llr_limit/drc_windows.txt``. Seeds 21 to 30 ran in the next session: ``make eco-drc-seeds
+ECO_DRC_SEEDS="21 22 23 24 25 26 27 28 29 30" ECO_DRC_PARALLEL=5`` at commit ee9d36d (720 to 804 s of deck each, 27
+minutes in all) passed in every run, with 0 violations in its 51 windows and 68,284 to 70,880 markers in 11 to 14 of
+the rules that stock blocks break too, not judged. ``make eco-drc-seeds`` now makes seeds 1 to 30, and ``make
+eco-drc-windows`` over the 30 draws and the default draw (run eco_drc_windows2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Windows judged, default draw and seeds 1 to 30
+     - 230 of 252
+   * - The cells that the ECO added
+     - in the same 49 grid cells, 48 of them judged; row 2, column 11 (5 new cells) is now judged by 2 draws; row 2,
+       column 12 (x 117.4 to 127.1 um, y 19.4 to 29.1 um, 8 new cells) is picked by no draw
+   * - Windows that no draw picked
+     - 22: 14 in the three rows along the south edge (row 0: columns 0, 2, 3, 5, 12, 17; row 1: 0, 2, 12, 17; row 2:
+       0, 1, 12, 17), 3 in row 3 (columns 0, 4, 17), 1 in the east column (row 5) and 4 in the west (columns 0 and 1
+       of row 12, columns 0 and 2 of row 13)
+
+Seeds 21 to 30 added 7 windows: row 0 columns 1 and 14, row 1 column 1, row 2 columns 3, 11 and 15, and row 4
+column 0. The 22 windows, the one with 8 new cells among them, have not been judged by the deck on the 1.1 layout.
 The count finds 547 new instances where the record of 1.1 counted 545 new cells by other means. ``make
 eco-drc-windows-fail`` (the 1.1 layout as its own reference, so no new cell) fails with 'FAIL 428486 instances in
 build/eco/llr_limit/flow/15_eco_final.def, 0 new ones in ...'.
@@ -107,4 +128,4 @@ is the same.
 
 On all three layouts, and on the grade's, the windows that no draw picked lie along the die's edges and in the rows
 of the memories along the south edge, and more draws add few of them: on 1.2, seeds 19 to 30 added 9 windows to the
-221 of the first 19 draws, and on 1.0 seeds 19 to 25 added 6.
+221 of the first 19 draws, on 1.1 seeds 19 to 30 added 9 to its 221, and on 1.0 seeds 19 to 25 added 6.

@@ -188,3 +188,14 @@ clean9,signoff,23.7,0.0,13.0,0,0,10736,bc0b593,make signoff on a clean clone wit
 release9,signoff release,23.7,0.0,13.0,0,0,10736,bc0b593,signoff --release of pdnp_speed_grade on the clean9 build (22 min 12 s): SIGNOFF PASS with 29 checks; 3 of 3 faults; release 1.3.1
 ci18,ci,,,,,,,6a13dc3,.ci/run on a clean clone with an empty HOME alone on the machine: 13 steps pass in 17 min 7 s
 ci19,ci,,,,,,,aaf4012,.ci/run on a clean clone with an empty HOME beside the 1.0 DRC draws (four at a time): 13 steps pass in 15 min 40 s
+eco_drc_seed21,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 21 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
+eco_drc_seed22,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 22 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
+eco_drc_seed23,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 23 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
+eco_drc_seed24,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 24 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
+eco_drc_seed25,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 25 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
+eco_drc_seed26,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 26 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
+eco_drc_seed27,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 27 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
+eco_drc_seed28,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 28 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
+eco_drc_seed29,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 29 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
+eco_drc_seed30,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 30 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
+eco_drc_windows2,drc windows,,,,,,,ee9d36d,make eco-drc-windows over the default draw of clean8's 1.1 run and seeds 1 to 30: 230 of 252 windows judged, 22 not; 48 of the 49 windows with new cells judged (row 2 column 12 with 8 cells not)

@@ -49,13 +49,13 @@ eco-check-%: eco-copy
 	$(MAKE) --no-print-directory $(ECO_VARIABLES) check-$*
 
 # after release 1.3.1: the DRC deck's draws on the 1.1 layout, counted as on the grade's. The default draw is that of
-# the 1.1 sign-off run, and make eco-drc-seeds makes the draws of seeds 1 to 20 (about 14 minutes and 3.3 GB each,
+# the 1.1 sign-off run, and make eco-drc-seeds makes the draws of seeds 1 to 30 (about 14 minutes and 3.3 GB each,
 # ECO_DRC_PARALLEL at a time), each in its own folder. make eco-drc-windows counts the windows that the draws
 # judged, lists those that none picked, and the grid cells that hold the cells that the ECO added (those of the 1.1
 # layout whose names the 1.0 layout does not hold; speed_grade/drc_windows.py --new-since), with the draws that
 # judged each. Neither is part of make signoff.
 .PHONY: eco-drc-seeds eco-drc-windows eco-drc-windows-fail
-ECO_DRC_SEEDS := $(shell seq 1 20)
+ECO_DRC_SEEDS := $(shell seq 1 30)
 ECO_DRC_PARALLEL ?= 5
 ECO_DRC_RUNS := build/signoff/pdnp_llr_limit $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/eco_drc_seed$(seed))
 ECO_CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
