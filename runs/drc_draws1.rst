@@ -99,8 +99,8 @@ The count finds 547 new instances where the record of 1.1 counted 545 new cells 
 eco-drc-windows-fail`` (the 1.1 layout as its own reference, so no new cell) fails with 'FAIL 428486 instances in
 build/eco/llr_limit/flow/15_eco_final.def, 0 new ones in ...'.
 
-Release 1.0 (runs drc_seed1 to 25, drc_windows)
------------------------------------------------
+Release 1.0 (runs drc_seed1 to 30, drc_windows, drc_windows2)
+-------------------------------------------------------------
 
 ``make drc-seeds DRC_PARALLEL=4`` (``signoff run signoff/pdnp.toml --only drc --seed N -j 3`` for N from 1 to 25, the
 seeds of the 1.0 record, at commit a3d562f, four at a time; 557 to 707 s of deck each, 72 minutes in all, CI run ci19
@@ -122,10 +122,27 @@ over these 25 draws and the default draw of run clean8's 1.0 sign-off:
        row 2: 0, 1, 12, 17), 4 in row 3 (columns 0, 1, 4, 17), 1 more in the east column (row 5) and 4 more in the
        west (columns 0 and 1 of row 12, columns 0 and 2 of row 13)
 
-The list is ``build/checks/drc_windows.txt``. The 25 windows have not been judged by the deck on the 1.0 layout.
-The count's bad input is that of the grade (``make sg-drc-windows-fail``, a window file cut short), since the script
+Seeds 26 to 30 ran in the next session: ``make drc-seeds DRC_SEEDS="26 27 28 29 30" DRC_PARALLEL=5`` at commit
+ee9d36d (785 to 835 s of deck each, 14 minutes in all) passed in every run, with 0 violations in its 51 windows and
+68,225 to 70,527 markers in 11 to 14 of the rules that stock blocks break too, not judged. ``make drc-seeds`` now
+makes seeds 1 to 30, and ``make drc-windows`` over the 30 draws and the default draw (run drc_windows2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Windows judged, default draw and seeds 1 to 30
+     - 229 of 252
+   * - Windows that no draw picked
+     - 23: 14 in the three rows along the south edge (row 0: columns 0, 2, 3, 5, 12, 17; row 1: 0, 2, 12, 17; row 2:
+       0, 1, 12, 17), 4 in row 3 (columns 0, 1, 4, 17), 1 in the east column (row 5) and 4 in the west (columns 0
+       and 1 of row 12, columns 0 and 2 of row 13)
+
+Seeds 26 to 30 added 2 windows, columns 1 and 14 of row 0. The list is ``build/checks/drc_windows.txt``. The 23
+windows have not been judged by the deck on the 1.0 layout. The count's bad input is that of the grade (``make sg-drc-windows-fail``, a window file cut short), since the script
 is the same.
 
 On all three layouts, and on the grade's, the windows that no draw picked lie along the die's edges and in the rows
 of the memories along the south edge, and more draws add few of them: on 1.2, seeds 19 to 30 added 9 windows to the
-221 of the first 19 draws, on 1.1 seeds 19 to 30 added 9 to its 221, and on 1.0 seeds 19 to 25 added 6.
+221 of the first 19 draws, on 1.1 seeds 19 to 30 added 9 to its 221, and on 1.0 seeds 19 to 30 added 8.

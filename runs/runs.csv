@@ -199,3 +199,9 @@ eco_drc_seed28,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 28 on the 1.
 eco_drc_seed29,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 29 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
 eco_drc_seed30,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 30 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
 eco_drc_windows2,drc windows,,,,,,,ee9d36d,make eco-drc-windows over the default draw of clean8's 1.1 run and seeds 1 to 30: 230 of 252 windows judged, 22 not; 48 of the 49 windows with new cells judged (row 2 column 12 with 8 cells not)
+drc_seed26,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 26 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed27,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 27 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed28,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 28 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed29,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 29 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_seed30,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 30 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
+drc_windows2,drc windows,,,,,,,427fb2d,make drc-windows over the default draw of clean8's 1.0 run and seeds 1 to 30: 229 of 252 windows judged, 23 not

@@ -165,12 +165,12 @@ check-scripts-fail: check-simulator $(CHECKS)/models/models.f check-netlist $(AC
 include signoff/checks/abstract.mk
 
 # after release 1.3.1: the DRC deck's draws on the 1.0 layout, counted as on the grade's. The default draw is that of
-# the 1.0 sign-off run, and make drc-seeds makes the draws of seeds 1 to 25 (about 14 minutes and 3.3 GB each,
+# the 1.0 sign-off run, and make drc-seeds makes the draws of seeds 1 to 30 (about 14 minutes and 3.3 GB each,
 # DRC_PARALLEL at a time), each in its own folder; make drc-windows counts the windows that the draws judged and
 # lists those that none picked (speed_grade/drc_windows.py, whose bad input runs in make sg-drc-windows-fail).
 # Neither is part of make signoff.
 .PHONY: drc-seeds drc-windows
-DRC_SEEDS := $(shell seq 1 25)
+DRC_SEEDS := $(shell seq 1 30)
 DRC_PARALLEL ?= 5
 DRC_RUNS := build/signoff/pdnp $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed))
 drc-seeds:
