@@ -205,3 +205,4 @@ drc_seed28,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 28 on the 1.0 fi
 drc_seed29,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 29 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
 drc_seed30,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 30 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
 drc_windows2,drc windows,,,,,,,427fb2d,make drc-windows over the default draw of clean8's 1.0 run and seeds 1 to 30: 229 of 252 windows judged, 23 not
+ci20,ci,,,,,,,c1350e7,.ci/run on a clean clone with an empty HOME alone on the machine: 13 steps pass in 18 min 44 s
