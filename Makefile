@@ -176,4 +176,6 @@ include eco/llr_limit/checks.mk
 include eco/power_recovery/eco.mk
 include eco/power_recovery/measure.mk
 include eco/power_recovery/power.mk
+include flow/derivative.mk
 include speed_grade/grade.mk
+include dual/dual.mk

@@ -1,10 +1,5 @@
 # release 1.3: the 1.1 GHz speed grade, the function of release 1.2 implemented again from RTL to GDS
-# with clk_sym at 0.908 ns
-#
-# The grade is built in a copy laid out like the project's root (build/speed_grade): the twice-patched
-# sources of release 1.2, the flow and the checks, with the grade's constraints and layout scripts over
-# them. The flow runs inside the copy unchanged, in its own build folder, so that
-# rtl/, tb/, model/, constraints/, flow/ and eco/ read exactly as before to releases 1.0 to 1.2.
+# with clk_sym at 0.908 ns, built in its copy (flow/derivative.mk)
 SG_NAME := speed_grade
 SG := build/$(SG_NAME)
 SG_PERIOD := 0.908
@@ -14,44 +9,9 @@ SG_FINAL := $(SG_FLOW)/11_final
 # the grade's sources: those of release 1.2, the grade's bench patch (release 1.3.1: the in-flight case of run
 # test=limit lengthened for its period), then the grade's own combinational patch, if any
 SG_PATCHES := $(PR_PATCHES) speed_grade/bench.patch $(wildcard speed_grade/rtl.patch)
-# the flow and checks, copied as they are, then the grade's files over them
-SG_TREE := Makefile ci.mk $(wildcard doc/*.rst) signoff/pdnp_speed_grade.limits.toml $(shell find tools flow signoff/checks eco constraints -type f -not -name '*.pyc' 2>/dev/null | sort)
-SG_OVER := $(shell find speed_grade -type f 2>/dev/null | sort)
-
-.PHONY: sg-copy sg
-
-define sg_digest
-$(SG)/digest/$(1): $(2) FORCE
-	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-endef
 
 # The sign-off runs the bench from the project's root, where it reads the cases of the grade's copy.
-sg-copy: $(SG)/design.json
-
-$(eval $(call sg_digest,copy,$(ECO_SOURCES) $(SG_PATCHES) $(SG_TREE) $(SG_OVER)))
-
-# Synthesis runs the block's own script (tools/synth.tcl) on the copy's sources with the grade's constraints.
-# The copy's build folder stays: each stage inside it reruns only when its own inputs change.
-$(SG)/design.json: $(SG)/digest/copy
-	cd $(SG) 2>/dev/null && rm -rf design.json signoff_design.json rtl tb model tests tools flow signoff eco constraints doc speed_grade Makefile ci.mk; true
-	mkdir -p $(SG)/doc $(SG)/signoff
-	cp -r design.json rtl tb model tests tools flow eco constraints speed_grade Makefile ci.mk $(SG)/
-	cp -r signoff/checks signoff/pdnp_speed_grade.limits.toml $(SG)/signoff/
-	cp doc/*.rst $(SG)/doc/
-	for patch in $(SG_PATCHES); do patch -d $(SG) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
-	# The grade's bench reads its cases from build/speed_grade/tests/cases, below the folder that it runs in:
-	# the copy's own patched cases stand there too, for a run of the bench made inside the copy.
-	rm -rf $(SG)/build/eco/llr_limit/tests $(SG)/build/speed_grade && mkdir -p $(SG)/build/speed_grade/tests && cp -r $(SG)/tests/cases $(SG)/build/speed_grade/tests/
-	cp speed_grade/constraints/* $(SG)/constraints/
-	if [ -n "$$(ls speed_grade/flow)" ]; then cp speed_grade/flow/* $(SG)/flow/; fi
-	python3 speed_grade/copy.py $(SG) $(SG_PERIOD)
-
-# any target of the flow or of the checks, run inside the copy: make sg-place, make sg-checks, ...
-# The drop check at FF takes its memory powers and limit from the grade's limits.
-sg-%: sg-copy
-	CHECK_LIMITS=signoff/pdnp_speed_grade.limits.toml $(MAKE) --no-print-directory -C $(SG) $*
+$(eval $(call derivative,sg,$(SG),speed_grade,$(SG_PATCHES),signoff/pdnp_speed_grade.limits.toml,$(SG_PERIOD),build/speed_grade/tests))
 
 # the grade's flow, its hand-off and its checks, as the block's own targets do them
 .PHONY: signoff-speed-grade sg-breakdown sg-measure-whole sg-ci

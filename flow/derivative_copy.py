@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Make the speed grade's design files in its copy.
+"""Make a derivative level's design files in its copy.
 
-The copy holds the twice-patched sources of release 1.2 and the flow, laid out like the project's root, so
-that the flow runs inside it unchanged. Two design files come out of the copy's design.json:
-- design.json, for the flow inside the copy: paths as in the project, clk_sym at the grade's period;
+The copy holds the patched sources and the flow, laid out like the project's root, so that the flow runs
+inside it unchanged. Two design files come out of the copy's design.json:
+- design.json, for the flow inside the copy: paths as in the project, clk_sym at the level's period;
 - signoff_design.json, for the sign-off, which runs from the project's root: the same, with every path
   pointing into the copy (as eco/copy_design.py does for an ECO's copy).
 """
@@ -17,7 +17,7 @@ design = json.load(open(path))
 
 clocks = [clock for clock in design["clocks"] if clock["port"] == "clk_sym"]
 if len(clocks) != 1:
-    sys.exit("speed_grade/copy.py: design.json has %d clk_sym entries" % len(clocks))
+    sys.exit("flow/derivative_copy.py: design.json has %d clk_sym entries" % len(clocks))
 clocks[0]["period_ns"] = period
 clocks[0]["target_ns"] = period
 design["flow"]["sdc"] = ["constraints/pdnp_func.sdc"]
@@ -28,7 +28,7 @@ open(path, "a").write("\n")
 def moved(name):
     target = os.path.join(copy, name)
     if not os.path.exists(target):
-        sys.exit("speed_grade/copy.py: %s is not in the copy" % target)
+        sys.exit("flow/derivative_copy.py: %s is not in the copy" % target)
     return target
 
 
