@@ -7,8 +7,9 @@ SG_PERIOD := 0.908
 SG_FLOW := $(SG)/build/flow
 SG_FINAL := $(SG_FLOW)/11_final
 # the grade's sources: those of release 1.2, the grade's bench patch (release 1.3.1: the in-flight case of run
-# test=limit lengthened for its period), then the grade's own combinational patch, if any
-SG_PATCHES := $(PR_PATCHES) speed_grade/bench.patch $(wildcard speed_grade/rtl.patch)
+# test=limit lengthened for its period) and its ring patch (run test=ring's requests at the end of a handshake),
+# then the grade's own combinational patch, if any
+SG_PATCHES := $(PR_PATCHES) speed_grade/bench.patch speed_grade/ring.patch $(wildcard speed_grade/rtl.patch)
 
 # The sign-off runs the bench from the project's root, where it reads the cases of the grade's copy.
 $(eval $(call derivative,sg,$(SG),speed_grade,$(SG_PATCHES),signoff/pdnp_speed_grade.limits.toml,$(SG_PERIOD),build/speed_grade/tests))
@@ -25,6 +26,7 @@ signoff-speed-grade: sg-gds sg-handoff sg-final_picture sg-path_classes
 	$(MAKE) --no-print-directory sg-view-changes-fail
 	$(MAKE) --no-print-directory sg-bench-periods
 	$(MAKE) --no-print-directory sg-bench-guard-fail
+	$(MAKE) --no-print-directory sg-ring-mutant-fail
 	$(MAKE) --no-print-directory sg-equiv-final
 	$(MAKE) --no-print-directory sg-breakdown
 	$(MAKE) --no-print-directory sg-power-compare
@@ -193,6 +195,20 @@ sg-bench-guard-fail: sg-copy pr-copy
 	test "$$(head -1 $(SG_GUARD_ROOT)/build/speed_grade/tests/cases/inflight_in.hex)" = 09f8
 	$(SG_BENCH) --design $(SG)/signoff_design.json --tests limit --periods 0.908 --cwd $(SG_GUARD_ROOT) \
 	    --out $(SG_BENCH_OUT)/guard --expect-fail 'stream too short for LLR_LIMIT write'
+
+# mutant 93 of the grade's sign-off, acknowledge_seen stuck at 0 in the ring node's exit from WAIT_ACKNOWLEDGE,
+# which holds the request one clk_ring cycle longer: run test=ring must fail on its follow-up pairs
+.PHONY: sg-ring-mutant-fail
+SG_RING_MUTANT := $(SG_BENCH_OUT)/ring_mutant
+sg-ring-mutant-fail: sg-copy
+	rm -rf $(SG_RING_MUTANT) && mkdir -p $(SG_RING_MUTANT) && cp -r $(SG)/rtl $(SG_RING_MUTANT)/
+	sed -i "s/(acknowledge_seen || slot_done_q\[pending_slot_q\])/(1'b0 || slot_done_q[pending_slot_q])/" \
+	    $(SG_RING_MUTANT)/rtl/pdnp_ring.sv
+	test "$$(grep -c "(1'b0 || slot_done_q\[pending_slot_q\])" $(SG_RING_MUTANT)/rtl/pdnp_ring.sv)" = 1
+	sed 's|"$(SG)/rtl/|"$(SG_RING_MUTANT)/rtl/|' $(SG)/signoff_design.json > $(SG_RING_MUTANT)/design.json
+	! grep -q '"$(SG)/rtl/' $(SG_RING_MUTANT)/design.json
+	$(SG_BENCH) --design $(SG)/signoff_design.json --rtl-from $(SG_RING_MUTANT)/design.json --tests ring \
+	    --periods $(SG_PERIOD) --out $(SG_RING_MUTANT)/run --expect-fail 'read 9 clk_ring edges after a write'
 
 # in CI: the grade's model tests, whose test_cases_current regenerates every case of the patched copy and
 # compares it with the cases that the patch brings
