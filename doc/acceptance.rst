@@ -2,7 +2,8 @@ Acceptance reports
 ==================
 
 The specification accepts the block on its section 3 targets at both corners, on two reports, and on the hand-off to
-SoC integration. The targets and their results are in the README. The two reports are made by ``make handoff`` from
+SoC integration. The targets and their results are in the README and, release by release, in ``doc/releases.rst``.
+The two reports are made by ``make handoff`` from
 the final database and kept in full in the hand-off folder. The tables below are generated from them by ``make
 doc-excerpts`` and were last made from the database of the clean-checkout run clean2 (runs/clean2.rst).
 

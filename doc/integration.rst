@@ -377,9 +377,10 @@ Release 1.3 is the block of release 1.2 (same RTL, function, ports, registers, l
 again from synthesis for clk_sym at 0.908 ns (1.101 GHz, 2.2 Gb/s), with clk_half at 1.816 ns and clk_qtr at
 3.632 ns from the same divider. clk_wr, clk_ring and scan shift are unchanged. It is not signed off: the locked
 bench's run ``test=limit`` of release 1.1 fails at 0.908 ns for a reason of the bench's own timing, and so coverage
-and mutants cannot run at the grade's period (README, section Release 1.3). Every layout target is met. Release
-1.3.1 signs the same layout off with the grade's own bench, whose in-flight case of that run is longer (README,
-section Release 1.3.1; runs clean9 and release9): the hand-off folder, views and figures below are the same. The figures
+and mutants cannot run at the grade's period (``doc/releases.rst``, section Release 1.3). Every layout target is met.
+Release 1.3.1 signs the same layout off with the grade's own bench, whose in-flight case of that run is longer
+(``doc/releases.rst``, section Release 1.3.1; runs clean9 and release9): the hand-off folder, views and figures below
+are the same. The figures
 below are those of runs clean8 and clean8b (``runs/clean8.rst``) unless another run is named.
 
 ``make sg-handoff`` writes the hand-off folder to ``build/speed_grade/build/flow/handoff``, with the same files as
@@ -487,7 +488,8 @@ constrained pin, and the constraints' output load of 4 fF:
      - up to +67.8 / +31.4 ps
 
 A positive change is a later output or a larger setup or hold requirement. At the constraints' 4 fF the outputs
-move by tens of picoseconds, within the port budgets that the grade meets (README, Release 1.3). The largest changes
+move by tens of picoseconds, within the port budgets that the grade meets (``doc/releases.rst``, Release 1.3).
+The largest changes
 lie at the tables' highest loads: the grade's 184 output ports are driven by BUFx2_ASAP7_75t_R cells, where 1.0 to
 1.2 have BUFx3_ASAP7_75t_SL (placed and sized by the same flow at each period), so an output loaded well beyond
 4 fF switches slower than 1.2's: at 92 fF its transition is up to 445 ps longer at SS. A parent that loads the

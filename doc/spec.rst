@@ -679,7 +679,8 @@ order of release 1.2, and the die within 26,500 um2. The power grid carries M5 s
 workload run (5,266 to 8,898 ns at 0.908 ns, 4,000 clk_sym cycles) is held to 46.0 mW at SS, the energy per bit of
 release 1.1 at 2.2 Gb/s.
 
-Where the grade's figures stand is in the README (sections Release 1.3 and Release 1.3.1). The locked bench's run
+Where the grade's figures stand is in ``doc/releases.rst`` (sections Release 1.3 and Release 1.3.1). The locked
+bench's run
 ``test=limit`` of release 1.1 cannot pass at 0.908 ns, since its in-flight case is too short in time for its ten ring
 writes at that period (``runs/speed_grade1.rst``), so release 1.3 is not signed off; release 1.3.1 runs the grade
 with its own bench, below.
