@@ -33,6 +33,10 @@ final: $(B)/11_final.odb
 gds: $(B)/11_final.gds
 final_picture: $(B)/11_final.png
 
+# the database that the final stage reads: a derivative level's own settings (flow/level.mk in its copy) may add
+# one after the route ECO
+FINAL_SOURCE := $(B)/10_route_eco.odb
+
 # A stage reruns only when the content of its inputs changes: each stage depends on a digest
 # that is rewritten only when it differs.
 define digest
@@ -57,7 +61,8 @@ $(eval $(call digest,cts,$(B)/6_place_detail.odb flow/cts.tcl $(TIMED) $(REPORTS
 $(eval $(call digest,route_global,$(B)/7_cts.odb flow/route_global.tcl $(TIMED) $(REPORTS)))
 $(eval $(call digest,route_detail,$(B)/8_route_global.odb flow/route_detail.tcl $(TIMED)))
 $(eval $(call digest,route_eco,$(B)/9_route_detail.odb flow/route_eco.tcl flow/extraction.tcl flow/hold_classes.tcl $(TIMED) $(REPORTS)))
-$(eval $(call digest,final,$(B)/10_route_eco.odb flow/final.tcl flow/extraction.tcl $(TIMED) $(REPORTS)))
+-include flow/level.mk
+$(eval $(call digest,final,$(FINAL_SOURCE) flow/final.tcl flow/extraction.tcl $(TIMED) $(REPORTS)))
 $(eval $(call digest,gds,$(B)/11_final.def flow/gds.py))
 $(eval $(call digest,final_picture,$(B)/11_final.def flow/picture.py))
 $(eval $(call digest,abstract,$(FINAL).odb $(FINAL).spef flow/abstract.tcl flow/lef_obstructions.py $(TIMED)))

@@ -1,3 +1,5 @@
+# Shift mode of the dual-actuator derivative (release 1.4): the block's constraints with the stacked
+# pair's budget on wr_out.
 set_units -time ps -capacitance fF
 
 # every clock port shifts at 100 MHz
@@ -53,7 +55,9 @@ set_output_delay {*}$outside -min 0 [get_ports {llr_valid llr_data[*] llr_hard[*
 set outside [at_mean_arrival clk_wr]
 set_input_delay {*}$outside -max 900 [get_ports {wr_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {wr_in[*]}]
-set_output_delay {*}$outside -max 1000 [get_ports {wr_out[*]}]
+# In the stacked pair the lower block's 900 ps input delay and this 1100 ps fill one clk_wr period, which
+# leaves 60 ps for the channel's wires and the clk_wr offset between the two blocks' pins.
+set_output_delay {*}$outside -max 1100 [get_ports {wr_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {wr_out[*]}]
 set outside [at_mean_arrival clk_ring]
 set_input_delay {*}$outside -max 5000 [get_ports {ring_in_valid ring_in_data[*] ring_node_id[*]}]

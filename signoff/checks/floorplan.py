@@ -2,6 +2,7 @@
 """SLVT share of the placed cells, and starting utilization and aspect ratio of the core."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -98,6 +99,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="DEF of the scan-inserted netlist before placement")
     parser.add_argument("--placed", required=True, help="DEF of the latest placed stage")
+    parser.add_argument("--aspect", type=float, default=float(os.environ.get("CHECK_ASPECT", ASPECT)),
+                        help="width to height of the core (default: CHECK_ASPECT or %.1f)" % ASPECT)
     parser.add_argument("lef", nargs="+")
     arguments = parser.parse_args()
 
@@ -139,8 +142,8 @@ def main():
     print("FIGURE aspect_ratio %.3f" % aspect)
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         failures.append("starting utilization %.4f, target %.2f within %.2f" % (utilization, UTILIZATION, UTILIZATION_TOLERANCE))
-    if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
-        failures.append("aspect ratio %.3f, target %.1f within %.2f" % (aspect, ASPECT, ASPECT_TOLERANCE))
+    if abs(aspect - arguments.aspect) > ASPECT_TOLERANCE:
+        failures.append("aspect ratio %.3f, target %.1f within %.2f" % (aspect, arguments.aspect, ASPECT_TOLERANCE))
 
     for failure in failures:
         print("FAIL " + failure)

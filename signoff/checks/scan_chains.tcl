@@ -47,9 +47,17 @@ proc reached {net} {
     return $found
 }
 
+# Spare flops (CHECK_SPARES, a name pattern) stay out of every chain until an ECO stitches them.
+set spare_pattern [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : ""}]
 set flops 0
+set spares {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+        dict set spares $inst 1
+        continue
+    }
+    incr flops
 }
 
 set table [open $::env(CHECK_CHAINS) w]
@@ -69,6 +77,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
             if {$target ne "scan_out\[$chain\]"} { error "chain $chain ends on $target" }
             break
         }
+        if {[dict exists $spares $target]} { error "chain $chain runs through the spare flop [$target getName]" }
         if {[info exists seen($target)]} { error "chain $chain meets [$target getName] a second time" }
         set seen($target) 1
         incr length
@@ -84,6 +93,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 close $table
 
 puts "FIGURE scan_flops $flops"
+if {$spare_pattern ne ""} { puts "FIGURE scan_spare_flops [dict size $spares]" }
 puts "FIGURE scan_flops_unchained [expr {$flops - $chained}]"
 if {$chained != $flops} {
     puts "FAIL [expr {$flops - $chained}] of $flops scan flops are on no chain"

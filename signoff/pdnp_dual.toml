@@ -1,0 +1,122 @@
+include = "signoff/pdnp_dual.limits.toml"
+# The derivative is built in its own copy (dual/dual.mk): the twice-patched sources of release 1.2 with
+# their bench, and the flow run inside the copy with the derivative's constraints and layout scripts.
+design = "build/dual/signoff_design.json"
+
+[files]
+synth = "build/dual/build/flow/synth/pdnp.v"
+def = "build/dual/build/flow/11_final.def"
+gds = "build/dual/build/flow/11_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["dual/constraints/pdnp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["dual/constraints/pdnp_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[[timing.port]]
+name = "ring_node_id*"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+# in functional mode the scan outputs show functional data, held to half a clk_sym period
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "wr_in*"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = "wr_out*"
+modes = ["shift"]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sym_n"]
+to = ["u_clkgen.u_sync_reset.stage_q"]
+reason = "the read-path reset pin is asynchronous and enters its own two-flop synchronizer on clk_sym"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_wr_n"]
+to = ["u_wr_pipe.u_sync_reset.stage_q"]
+reason = "the pass-through reset pin is asynchronous and enters its own two-flop synchronizer on clk_wr"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring.u_sync_reset.stage_q"]
+reason = "the ring reset pin is asynchronous and enters its own two-flop synchronizer on clk_ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_regs.acknowledge", "u_clkgen.rst_sym"]
+reason = "request and acknowledge of the ring handshake, and the read-path reset level seen by the ring node, each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_write", "u_ring.request_address", "u_ring.request_data"]
+to = ["u_regs.write_q", "u_regs.address_q", "u_regs.data_q"]
+reason = "request fields are held from before the request rises until the acknowledge falls, and the register file loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.answer_status", "u_regs.answer_data"]
+to = ["u_ring.slot_status_q", "u_ring.slot_data_q"]
+reason = "the answer is held from before the acknowledge rises until the request falls, and the ring node loads it only on the synchronized acknowledge"
+
