@@ -33,8 +33,7 @@ final: $(B)/11_final.odb
 gds: $(B)/11_final.gds
 final_picture: $(B)/11_final.png
 
-# the database that the final stage reads: a derivative level's own settings (flow/level.mk in its copy) may add
-# one after the route ECO
+# the database that the final stage reads
 FINAL_SOURCE := $(B)/10_route_eco.odb
 
 # A stage reruns only when the content of its inputs changes: each stage depends on a digest
@@ -46,8 +45,12 @@ $(B)/digest/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# a derivative level's own stages and settings inside its copy
+FLOORPLAN_INPUTS :=
+-include flow/level.mk
+
 $(eval $(call digest,synth,$(DESIGN) $(RTL) tools/synth.tcl constraints/pdnp_func.sdc))
-$(eval $(call digest,floorplan,$(FLOW_NETLIST) flow/floorplan.tcl flow/settings.tcl constraints/pdnp_func.sdc))
+$(eval $(call digest,floorplan,$(FLOW_NETLIST) flow/floorplan.tcl flow/settings.tcl constraints/pdnp_func.sdc $(FLOORPLAN_INPUTS)))
 $(eval $(call digest,pdn,$(B)/1_floorplan.odb flow/pdn.tcl flow/settings.tcl))
 $(eval $(call digest,scan_swap,$(B)/2_pdn.odb flow/scan_swap.tcl flow/settings.tcl))
 $(eval $(call digest,place_global,$(B)/3_scan_swap.odb flow/place_global.tcl flow/timing.tcl flow/settings.tcl constraints/pdnp_func.sdc))
@@ -61,7 +64,6 @@ $(eval $(call digest,cts,$(B)/6_place_detail.odb flow/cts.tcl $(TIMED) $(REPORTS
 $(eval $(call digest,route_global,$(B)/7_cts.odb flow/route_global.tcl $(TIMED) $(REPORTS)))
 $(eval $(call digest,route_detail,$(B)/8_route_global.odb flow/route_detail.tcl $(TIMED)))
 $(eval $(call digest,route_eco,$(B)/9_route_detail.odb flow/route_eco.tcl flow/extraction.tcl flow/hold_classes.tcl $(TIMED) $(REPORTS)))
--include flow/level.mk
 $(eval $(call digest,final,$(FINAL_SOURCE) flow/final.tcl flow/extraction.tcl $(TIMED) $(REPORTS)))
 $(eval $(call digest,gds,$(B)/11_final.def flow/gds.py))
 $(eval $(call digest,final_picture,$(B)/11_final.def flow/picture.py))

@@ -72,6 +72,7 @@ signoff: gds handoff final_picture path_classes
 	$(MAKE) --no-print-directory signoff-llr-limit
 	$(MAKE) --no-print-directory signoff-power-recovery
 	$(MAKE) --no-print-directory signoff-speed-grade
+	$(MAKE) --no-print-directory signoff-dual
 
 # release 1.1, the ECO on the routed 1.0 database
 .PHONY: signoff-llr-limit

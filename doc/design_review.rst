@@ -292,3 +292,68 @@ of release 1.3.1 (``runs/speed_grade2.rst``).
        twelve runs at 0.908 ns and, on the RTL of 1.2, at 1.000 ns) and ``make sg-bench-guard-fail`` (the locked
        length fails on the guard at 0.908 ns), in runs sg131_periods and clean9; the grade's bench, gate-level runs,
        coverage and mutants in its sign-off (runs sg131_record and clean9); ``runs/speed_grade2.rst``
+
+Review of release 1.4
+---------------------
+
+Release 1.4 implements the function of release 1.2 again from synthesis to GDS as the dual-actuator derivative
+``pdnp_dual``, in a 2:1 outline with spare cells (``runs/dual1.rst``). The rows below are the faults found in its
+plan. "Covered by" names the run or test that judged each fix on the derivative's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - In the stacked column, upper stage two to lower stage one is one clk_wr path. At the block's 0.9 ns in and
+       1.0 ns out, each block may use 2.0 ns less its delay less 0.06 ns (1.04 and 0.94 ns), 1.98 ns together plus
+       the channel, against the 1.94 ns that one path has, so both blocks can pass and the pair fail.
+     - high
+     - wr_out's output delay is 1.1 ns in the derivative's limits and constraints, leaving 60 ps for the channel's
+       wires and the clk_wr offset. Hold rests on each block's 0 ns minimum input delay while the lower block's
+       clk_wr is not later than the upper's by more than the upper's clock-to-wr_out time at FF, a bound that the
+       integration notes state.
+     - the sign-off's port budgets of ``pdnp_dual``; the pair timed at SS and FF in the parent with both blocks' views
+       and the channel's wires (``make dual-pair``)
+   * - D2
+     - The plan sized the block's grid to the whole 3%. At the 40 mW goal each block draws 63.5 mA and the pair
+       127 mA through the SoC's feed of the M9 pins, so any feed resistance (50 milliohm adds 6.3 mV, 4.0% in all)
+       breaks a limit that the levels share.
+     - high
+     - The block takes 2% of the 3% in its limits, and the integration notes give the SoC its 1% with each block's
+       supply current at the window's power.
+     - the sign-off's drop check of ``pdnp_dual`` and the own drop check at FF (``make dual-checks``); integration
+       notes
+   * - D3
+     - The insertion delay was estimated to the LLR registers 217 um away. A tree's insertion is set by its farthest
+       sink, in the east corners about 274 um away, and the crossing pairs tie the three read-path domains together,
+       so the estimate was not a safe basis.
+     - medium
+     - Estimated from the farthest sink at the block's measured rate (about 260 ps clk_sym, 280 ps clk_qtr), and
+       judged on a trial tree at placement before any route, with a buffered trunk toward the east third as the
+       lever.
+     - the trial tree of run dual1 (250 ps and 273 ps, crossing pairs within 28 ps); the own insertion, skew and
+       crossing checks at SS and FF on the final layout (``make dual-checks``)
+   * - D4
+     - The islands listed a scan flop with reset, which the kit does not have. A register reset to 31 in the manner
+       of 1.1 would need a gate in front of D from an island that also gives the ECO its logic, or a non-scan flop
+       outside every chain with recovery and removal checks that the constraints lack.
+     - medium
+     - Each island holds the kit's scan flop with an AND and an OR reserved for its synchronous reset, and ties its
+       clock, scan enable and scan input so that a metal change can clock it and stitch it into its own clock's
+       chain segment.
+     - the own spare-cell check with its bad inputs (``make dual-check-spares``, ``make dual-check-spares-fail``)
+   * - D5
+     - Threshold recovery raises every cell outside the clock tree where setup allows, and a spare gate has no timed
+       path, so each island's LVT gate would become RVT. 1.2's clock gates and threshold swaps change base layers,
+       so the claim that the islands cover the cells of both ECOs did not hold.
+     - low
+     - The spares are marked do-not-touch, and recovery skips them, so no stage resizes, swaps, moves or removes
+       them. A metal-only ECO rewires spare cells only; clock gates and threshold changes need base layers and are
+       outside it (``doc/spec.rst``, Spare cells).
+     - the own spare-cell check on the final layout (each spare's cell and place as inserted)

@@ -732,3 +732,189 @@ run ``test=limit`` with the grade's bench passes at every even picosecond from 0
 the bench's random gaps; all twelve runs pass at 0.908 ns on the grade's RTL and at 1.000 ns on the RTL of release
 1.2, with the workload's cycles, first edge, latency and throughput equal to the locked bench's; and the locked
 case at 0.908 ns still fails on the guard.
+
+Requests at the end of a handshake (after release 1.3.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second patch of the grade's bench, ``speed_grade/ring.patch``, is applied after ``speed_grade/bench.patch``. It
+adds a last phase to run ``test=ring`` whose requests come at the first clk_ring edge at which the ring node is always
+free again, so that a request line held one clk_ring cycle too long shows at the ring port as a refused read.
+
+The node makes a request at the clk_ring edge ``e`` after a write's status byte or a read's second address byte has
+entered its first stage. The request and the acknowledge each pass a two-flop synchronizer. With ``Q`` the clk_qtr
+period (3.632 ns in the grade, 4 ns in release 1.2), the handshake takes these steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - When
+   * - the acknowledge rises, at the fifth clk_qtr edge after ``e``
+     - 4 Q to 5 Q after ``e`` (14.5 to 18.2 ns at 0.908 ns)
+   * - the node samples the acknowledge
+     - edge ``e + 2``
+   * - the request falls and the answer enters the frame's slot
+     - edge ``e + 4``
+   * - the acknowledge falls, at the third clk_qtr edge after ``e + 4``
+     - 2 Q to 3 Q after ``e + 4`` (7.3 to 10.9 ns at 0.908 ns)
+   * - the node samples the acknowledge low
+     - edge ``e + 5``, or ``e + 6`` when the first clk_qtr edge after ``e + 4`` comes more than 10 ns - 2 Q after
+       it (2.736 ns at 0.908 ns)
+   * - the node is idle and accepts the next request
+     - edge ``e + 8`` or ``e + 9``
+
+A request at ``e + 9`` or later is therefore always executed at any clk_qtr period up to 4 ns, and one at ``e + 8``
+is refused in part of the clk_qtr cycle. A request line that falls one edge late, after ``e + 5``, moves the next
+accepted request to ``e + 9`` or ``e + 10``. A request at ``e + 9`` is then refused when the first clk_qtr edge after
+``e + 5`` comes more than 10 ns - 2 Q after it. That window is 3 Q - 10 ns wide, 0.896 ns of the 3.632 ns cycle at
+0.908 ns and 2 ns of 4 ns at 1.0 ns.
+
+The phase sends nine pairs of a write and a read of LMS_STEP, the read's frame 6 idle cycles after the write's. With
+the write's header sampled at edge ``h``, the write's request comes at ``e = h + 8`` and the read's at ``h + 17``,
+which is ``e + 9``. Every read must come back done with the value just written, and LMS_STEP is written back to its
+reset value afterwards. The pairs start 41 clk_ring edges apart. At 0.908 ns, 410 ns is 112 clk_qtr cycles and
+3.216 ns, so the first clk_qtr edge after each request comes 0.416 ns later than in the pair before. The nine pairs
+leave no gap above 0.416 ns in the cycle, and at least two of them fall in the 0.896 ns window. At 1.0 ns, 410 ns is
+102.5 clk_qtr cycles, so the pairs alternate between two phases 2 ns apart, one of which lies in the 2 ns window. The
+earlier phases of the run have one request at ``e + 9`` with a fixed answer (the STATUS read during a clear), which
+falls in the window in the run at 1.0 ns and outside it at 0.908 ns.
+
+The 41-edge step spreads the pairs over the clk_qtr cycle at these two periods only. At other periods it can bunch
+them, and at 0.936 and 0.958 ns no pair falls in the window.
+
+With the patch, run ``test=ring`` passes at 0.908 ns on the grade's RTL (seeds 1 to 4) and at 1.000 ns on the RTL
+of release 1.2. All twelve runs pass at 0.908 ns with the locked bench's workload summary, and the logs of the other
+eleven equal those without the patch. With the request line held until its slot is done (``acknowledge_seen`` stuck
+at 0 in the node's exit from WAIT_ACKNOWLEDGE, mutant 93 of the grade's sign-off, ``make sg-ring-mutant-fail``), the
+run fails at 0.908 ns with the reads of pairs 7 and 8 refused (run ring_patch1, ``runs/dual1.rst``).
+
+Dual-actuator derivative (release 1.4)
+--------------------------------------
+
+A dual-actuator drive carries two detectors, which its SoC stacks in one column between the equalizers on the west
+and the LDPC decoders on the east, with the write path's bus running down through both. The derivative ``pdnp_dual``
+is the block of release 1.2 (the twice-patched RTL, ID version 2, the coefficient memory gates) at 1.0 GHz,
+implemented again from synthesis to GDS in a 2:1 outline and carrying spare cells for metal-only ECOs. Its bench is
+the locked bench of release 1.2, unchanged. It is built in its own copy of the project (``dual/``, with the
+mechanism that the speed grade uses, ``flow/derivative.mk``), whose constraints and layout scripts stand over the
+block's.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells after scan, every flop counted as its scan flop (74,948 cells)
+     - 9,867.4 um2
+   * - Spare cells, 60 islands of 14 cells
+     - 87.5 um2
+   * - Memories
+     - 2,340.8 um2
+   * - Core at 52% starting utilization
+     - 23,662 um2
+   * - Core at 2 to 1, on the site and row grid
+     - 217.46 x 108.81 um
+   * - Die, with 1.08 um on every side
+     - 219.62 x 110.97 um (24,371 um2, within 25,000 um2)
+
+Pins stay on the block's edges: samples, clk_sym, the resets of the read path and the ring, the ring, the node
+number and scan on the west, the LLRs on the east, wr_in, clk_wr and rst_wr_n on the north and wr_out on the south.
+Bit ``i`` of the bus keeps one M7 track from north to south, so that ``wr_out[i]`` lies at the x of ``wr_in[i]`` and
+the bus of the upper block drops straight into the lower one. The bus takes the middle third of both edges, 0.5 um a
+bit. The ring's 24 pins take the west edge between the coefficient memories and clk_sym, which enters at mid-height.
+
+Floorplan
+~~~~~~~~~
+
+At 109 um the coefficient memories take two fifths of the height, so every memory stands along the south edge
+outside the middle third. The coefficient memories face each other across a 16 um channel in the west third, with the
+loader beside them. The four statistics memories stand in the east third in one row of two facing pairs, back to back,
+each pair with its 16 um channel. The middle third of the south edge stays free for stage two of the pass-through,
+fenced along the south edge under the wr_out pins, and stage one is fenced along the north edge under wr_in, so the bus
+crosses the 109 um height once, on M6 and M7, with a whole clk_wr period for the trip. Placement starts the front end
+at the west edge above the coefficient memories, the ACS column east of the branch-metric array at mid-height, the
+soft-output unit at the east edge with the LLR registers, and the bank's active copy at the centre of the
+branch-metric array, since it fans out to all 32 hypothesis units across about 150 um. Port registers are fenced
+beside their pins as in the block.
+
+Power grid
+~~~~~~~~~~
+
+The grid is that of the speed grade: rails on M1 and M2, M5 straps of 0.12 um at 1.62 um, M6 straps of 0.288 um at
+2.7 um, M7 straps of 0.544 um at 5.4 um, and an M8 and M9 mesh of 1.6 um at 10.8 um whose M9 straps are the block's
+supply pins. The static drop adds across the block and the SoC's feed of its M9 pins, so the block takes 2% of the
+3% (12.6 mV at 0.63 V) and the SoC the other 1%. At the 40 mW of the streaming window the block draws 63.5 mA at
+0.63 V, and the grid of the speed grade held its drop to 0.2% at that activity and 2.5% vectorless at FF and
+0.908 ns, so it keeps the 2% with room.
+
+Clock plan
+~~~~~~~~~~
+
+clk_sym enters at mid-height on the west edge, and its farthest sinks lie in the east corners, about 219 + 55 =
+274 um away, against 244 um in the block, where clk_sym's insertion delay was 228 ps and clk_qtr's 247 ps at SS. At
+that rate, about 0.93 ps per um, clk_sym comes to about 260 ps against a budget of 350 ps and clk_qtr to about 280 ps
+against 420 ps. The crossing pairs tie clk_sym, clk_half and clk_qtr together, so the tree of the block (one trunk,
+LVT buffers from BUFx4 to BUFx16f, wires estimated on M5, a skew bound of 40 ps, the memory gates fed beside a
+register leaf as in the speed grade) is judged on a trial tree at placement before any route, with a buffered trunk
+toward the east third as the lever if it falls short. The trial tree of run dual1 came to 250 ps for clk_sym and
+273 ps for clk_qtr at SS, with skews of 13 and 28 ps and crossing pairs within 28 ps, so the block's tree serves.
+
+Spare cells
+~~~~~~~~~~~
+
+Sixty islands stand on a grid of 10 columns and 6 rows, so that every point of the core lies within about 20 um
+(Manhattan) of one. An island whose grid point falls on a memory or a fence takes the nearest free place, at least
+4 um from any other island. Each island holds these cells, all RVT but one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Use
+   * - NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1, AO21x1, INVx2, BUFx2
+     - logic of an ECO
+   * - NAND2x1 in LVT
+     - a faster gate where an ECO's path is short of slack
+   * - AND2x2 and OR2x2, reserved
+     - the synchronous reset of the island's flop, to 0 through the AND or to 1 through the OR, since the kit's scan
+       flop has no reset
+   * - SDFHx1
+     - a register of an ECO
+   * - TIEHIx1, TIELOx1
+     - the island's ties
+
+Every input is tied through the island's tie cells, every output is left unloaded, and the flop's clock, scan enable
+and scan input are tied low, so that it is on no chain and clocked by nothing. The islands are placed and fixed in
+the floorplan, before any of the design's cells, and marked do-not-touch, so placement flows around them and no later
+stage, threshold recovery included, resizes, swaps, moves or removes them. Their 840 cells take 87.5 um2, 0.9% of
+the standard-cell area.
+
+A metal-only ECO can rewire these cells and nothing else. It can add logic from the islands' gates, add a register
+from an island's flop with its reset gate, clock it from a clock net nearby and stitch it into its own clock's chain
+segment by rewiring one scan input. It cannot add a clock gate, change a threshold or a drive strength, or move a
+cell, since each needs the base layers, and it cannot use more gates than the island within reach holds.
+
+Threshold recovery
+~~~~~~~~~~~~~~~~~~
+
+The power of release 1.2 (40.0 mW and 1.35 mW of leakage at SS over the streaming window) holds for the derivative,
+so the threshold recovery of release 1.2 is a stage of its flow, between the route ECO and the final stage, on the
+extraction of the routed block. SLVT cells and then LVT cells outside the clock tree, the port paths, the
+synchronizers and the spares are raised one threshold where their slack allows, in steps, and every path left below
+the margin gets its slowest swap back. A swap keeps setup in both modes at SS at or above the margin, 5 ps as in
+release 1.2, where the flow's slack read at most 0.3 ps above the sign-off's.
+
+Stacked pair
+~~~~~~~~~~~~
+
+In the column the upper block's stage two and the lower block's stage one form one clk_wr path of 2.0 ns. With the
+block's input delay of 0.9 ns and an output delay of 1.0 ns, each block could use its share less the 60 ps of setup
+uncertainty, 0.94 and 1.04 ns, 1.98 ns together against the 1.94 ns that the one path has, and both blocks could
+pass while the pair fails. The derivative's wr_out output delay is therefore 1.1 ns, so the two shares of 0.84 and
+1.04 ns leave 60 ps for the channel's wires and the clk_wr offset between the two blocks' pins. Hold needs no budget
+of its own, since each block meets hold at wr_in with a minimum input delay of 0 ns: the pair holds as long as the
+lower block's clk_wr pin is not later than the upper block's by more than the upper block's clock-to-wr_out time at
+FF, which ``doc/integration.rst`` states from the block's figures.

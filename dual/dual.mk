@@ -15,6 +15,7 @@ $(eval $(call derivative,dual,$(DUAL),dual,$(DUAL_PATCHES),$(DUAL_LIMITS),$(DUAL
 .PHONY: signoff-dual dual-breakdown dual-ci
 DUAL_RUN := build/signoff/pdnp_dual
 signoff-dual: dual-gds dual-handoff dual-final_picture dual-path_classes
+	$(MAKE) --no-print-directory dual-ci
 	signoff run signoff/pdnp_dual.toml -j $(THREADS) --out $(DUAL_RUN)
 	$(MAKE) --no-print-directory dual-checks
 	$(MAKE) --no-print-directory dual-check-spares
@@ -30,8 +31,9 @@ signoff-dual: dual-gds dual-handoff dual-final_picture dual-path_classes
 	$(MAKE) --no-print-directory dual-pair
 	$(MAKE) --no-print-directory dual-pair-fail
 
-# CI of the derivative: its flow through placement with the constraint audit, the early sign-off on its placed
-# DEF and the proof of its placed netlist
+# the derivative's flow through placement with the constraint audit, the early sign-off on its placed DEF and the
+# proof of its placed netlist, as CI does them for the block and the grade; they run in make signoff, since with
+# them CI would take about 27 minutes
 dual-ci: dual-copy
 	$(MAKE) --no-print-directory dual-place
 	$(MAKE) --no-print-directory dual-ci-audit
@@ -88,6 +90,18 @@ dual-view-changes-fail:
 	@rm -rf $(DUAL_BAD_VIEWS) && mkdir -p $(DUAL_BAD_VIEWS) && ln -s $(abspath $(DUAL_FLOW))/handoff/pdnp_SS.lib $(DUAL_BAD_VIEWS)/
 	@awk -f $(BAD)/ring_arc_to_sym.awk $(DUAL_FLOW)/handoff/pdnp_FF.lib > $(DUAL_BAD_VIEWS)/pdnp_FF.lib
 	$(call check_fails,dual_view_ring_arc_to_sym,$(call dual_view_changes,$(DUAL_BAD_VIEWS)),FAIL .* is related to clk_sym, in the reference to clk_ring at FF)
+
+# the recovery margin: the flow's extracted SS slack on the final layout against the sign-off's, endpoint by
+# endpoint in both modes, run inside the copy with the derivative's constraints
+.PHONY: dual-recover-margin
+DUAL_MARGIN := $(DUAL_FLOW)/reports/margin.txt
+dual-recover-margin:
+	@test -f $(DUAL_RUN)/report.json || { echo "FAIL no sign-off run $(DUAL_RUN)"; exit 1; }
+	cd $(DUAL) && FLOW_BUILD=build/flow PR_START=build/flow/11_final PR_SIGNOFF_TIMING=$(abspath $(DUAL_RUN))/timing \
+	    $(LAYOUT) eco/power_recovery/margin.tcl > build/flow/logs/margin.log 2>&1 || { tail -3 build/flow/logs/margin.log; exit 1; }
+	grep '^MARGIN .* endpoints' $(DUAL_FLOW)/logs/margin.log > $(DUAL_MARGIN)
+	grep '^MARGIN .* sign-off ' $(DUAL_FLOW)/logs/margin.log | awk '{ print $$NF, $$0 }' | sort -g -r | cut -d' ' -f2- >> $(DUAL_MARGIN)
+	head -6 $(DUAL_MARGIN)
 
 # small layout picture of the derivative for the README, drawn by KLayout from its final DEF
 doc/layout_dual.png: $(DUAL_FINAL).def flow/picture.py

@@ -120,3 +120,31 @@ from = ["u_regs.answer_status", "u_regs.answer_data"]
 to = ["u_ring.slot_status_q", "u_ring.slot_data_q"]
 reason = "the answer is held from before the acknowledge rises until the request falls, and the ring node loads it only on the synchronized acknowledge"
 
+# the project's own checks on the derivative's layout, each on its bad input
+[[fault]]
+name = "dual_crossings_late_active_copy"
+patch = "tests/cases/checks/crossings_late_active_copy.patch"
+command = "make dual-check-crossings-FF"
+says = "FAIL crossing skew at FF"
+needs = ["build/dual/build/flow/11_final.odb", "build/dual/build/flow/11_final.spef"]
+
+[[fault]]
+name = "dual_scan_tied_scan_input"
+patch = "tests/cases/checks/scan_tied_scan_input.patch"
+command = "make dual-check-scan"
+says = "FAIL chain"
+needs = ["build/dual/build/flow/11_final.odb"]
+
+[[fault]]
+name = "dual_reset_free_half_clock"
+build = "sed -i -f tests/cases/checks/free_half_clock.sed build/dual/build/flow/synth/pdnp.v"
+command = "make dual-check-reset-synth"
+says = "FAIL clk_half"
+needs = ["build/dual/build/flow/synth/pdnp.v"]
+
+[[fault]]
+name = "dual_spare_loaded"
+build = "awk -f tests/cases/checks/spare_loaded.awk build/dual/build/flow/11_final.def > build/dual/spare_loaded.def && mv build/dual/spare_loaded.def build/dual/build/flow/11_final.def"
+command = "make dual-check-spares"
+says = "FAIL output spare_c02_r3_inv Y has a load"
+needs = ["build/dual/build/flow/11_final.def", "build/dual/build/flow/1_floorplan.def"]

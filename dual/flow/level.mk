@@ -4,6 +4,9 @@ export CHECK_ASPECT := 2.0
 # spare flops, which no chain may reach
 export CHECK_SPARES := spare_*
 
+# the spare cells, which the floorplan inserts
+FLOORPLAN_INPUTS := flow/spares.tcl
+
 # threshold recovery between the route ECO and the final stage
 # Swaps keep every wire, so the stage reads the route ECO's extraction, and the final stage reads its database.
 FINAL_SOURCE := $(B)/10_recover.odb
@@ -11,7 +14,9 @@ FINAL_SOURCE := $(B)/10_recover.odb
 .PHONY: recover
 recover: $(B)/10_recover.odb
 
-$(eval $(call digest,recover,$(B)/10_route_eco.odb $(B)/10_route_eco_routed.spef flow/recover.tcl $(TIMED) $(REPORTS)))
+RECOVER_INPUTS := $(B)/10_route_eco.odb flow/recover.tcl flow/settings.tcl flow/scenes.tcl \
+    constraints/pdnp_func.sdc constraints/pdnp_shift.sdc flow/summary.tcl flow/clocks.tcl flow/hold_classes.tcl
+$(eval $(call digest,recover,$(RECOVER_INPUTS)))
 
 $(B)/10_recover.odb $(B)/10_recover.def &: $(B)/digest/recover
 	$(call STAGE_TIME,recover) $(LAYOUT) flow/recover.tcl > $(B)/logs/recover.log 2>&1

@@ -2,7 +2,7 @@
 # The floorplan counts their area into the outline, and inserts them once the rows, taps, fences and
 # memories stand. Each island is placed, fixed and marked do-not-touch before any of the design's cells
 # is placed, so that placement flows around it and no later stage resizes, swaps, moves or removes it.
-set spare_columns 10
+set spare_columns 11
 set spare_rows 6
 
 # cells of an island, in its two rows: name, cell, and the tie of its inputs
