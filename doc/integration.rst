@@ -497,3 +497,82 @@ grade's outputs beyond the constraints' 4 fF must time them with the new views; 
 arcs at FF come up to 16 ps earlier on the LLR outputs and up to 26 ps earlier on the scan outputs, and the ring
 inputs need up to 22 ps more hold. A parent moving from 1.2 to 1.3 times the block again with the new views and the
 new outline, and keeps the pins' order.
+
+Release 1.4: the dual-actuator derivative
+-----------------------------------------
+
+``pdnp_dual`` is the block of release 1.2 (same RTL, function, ports, registers, latency and ID version 2) at
+clk_sym 1.0 ns, laid out again from synthesis in a 2:1 outline for a column of two detectors, with 66 islands of
+spare cells for metal-only ECOs. The figures below are those of run dual2 (``runs/dual1.rst``), the final database
+``build/dual/build/flow/11_final`` and the reports that ``make dual-handoff`` wrote from it into
+``build/dual/build/flow/handoff``, with the same files as the block's hand-off folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.4
+   * - Die
+     - 176.040 x 135.810 um (23,908 um2)
+     - 219.726 x 110.970 um (24,383 um2): a 2:1 core at 52% starting utilization of its own netlist with the spares
+   * - Signal pins
+     - 377, on M4 and M5 at the west, east and north edges, the pass-through bus on M7 north and south
+     - the same 377 pins on the same edges and layers; wr_in and wr_out from 73.5 to 146.3 um, each ``wr_out[i]``
+       at the x of ``wr_in[i]``; clk_wr and rst_wr_n at 71.2 and 70.2 um of the north edge; the ring pins from
+       46.2 to 48.4 um, clk_sym at 55.5 um, rst_sym_n at 58.9 um, the samples from 64.4 to 65.6 um and scan from
+       91.0 to 108.7 um of the west edge; the LLR pins from 44.5 to 45.8 um of the east edge
+   * - Supply
+     - M9 straps at 10.8 um, M5 at 2.16 um, M6 at 5.4 um
+     - M9 straps at 10.8 um (20 pin shapes a net); inside, M5 straps at 1.62 um and M6 at 2.7 um
+   * - Power at SS over the streaming window
+     - 39.33 mW, leakage 1.28 mW
+     - 39.19 mW, leakage 1.25 mW (goals 40.0 and 1.35 mW)
+   * - Samples in, setup and hold at SS (budget 450 ps)
+     - +301.2 ps, +69.1 ps
+     - +285.2 ps, +78.8 ps
+   * - LLRs out, setup and hold at SS (budget 500 ps)
+     - +291.8 ps, +82.8 ps
+     - +278.1 ps, +107.1 ps
+   * - Pass-through in and out, setup at SS
+     - +862.9 ps, +693.5 ps
+     - +851.0 ps, +604.9 ps against an output delay of 1.1 ns
+   * - Pass-through in and out, hold at FF
+     - +14.9 ps, +63.8 ps
+     - +14.8 ps, +47.3 ps
+
+Stacked pair
+~~~~~~~~~~~~
+
+Two copies stand in one column, the upper copy's south edge 10 um above the lower copy's north edge, with both
+origins on the 0.192 um step of the M4 to M7 tracks (10.18 um in ``make dual-pair``, since the block is 110.97 um
+high). ``wr_out[i]`` of the upper copy drives ``wr_in[i]`` of the lower one straight across the channel on M7. clk_wr
+and rst_wr_n reach the lower copy's north pins through the channel, and each copy gets its own ``ring_node_id``.
+
+The bus from the upper copy's stage two to the lower copy's stage one is one clk_wr path of 2.0 ns. The block is
+constrained with 0.9 ns of input delay at wr_in and 1.1 ns of output delay at wr_out, so the two copies together use
+at most 1.94 ns less 60 ps, and 60 ps are left for the channel's wires and the clk_wr offset between the two copies'
+pins. The upper copy's clk_wr pin may therefore be later than the lower copy's by at most 60 ps less the channel's
+wire delay (0.2 ps at SS on the routed pair). For hold, the lower copy's clk_wr pin may be later than the upper's by
+at most 57 ps: the upper copy's fastest clk_wr to wr_out time at FF (134.1 ps in ``pdnp_FF.lib``, at its smallest
+slew and load), less the largest hold requirement of wr_in there (69.3 ps) and the 8 ps of hold uncertainty. Note
+that the bound is the clock-to-output time less the hold requirement, not the clock-to-output time alone, because
+the block's port budgets count from the mean clock arrival at its registers.
+
+``make dual-pair`` routes the pair with no violation and times the bus with both copies' views and the channel's
+extracted wires (run dual2): setup +1,529.9 ps at SS and +1,715.7 ps at FF, hold +236.6 ps at SS and +131.3 ps at
+FF, with the parent's clk_wr reaching the lower copy's pin 43.6 ps (SS) and 44.5 ps (FF) before the upper copy's.
+
+The static drop adds across the block and the SoC's feed of its M9 pins. The block takes 2% of the 3% (12.6 mV at
+0.63 V) and measures 0.32% (2.0 mV) at SS at the window's power in the sign-off, and 0.18% (VDD) and 0.20% (VSS) at FF
+with the workload's activity and 1.91% vectorless in the own check. The SoC keeps its feed to 1% (6.3 mV): at the
+window's 39.19 mW each copy draws 62.2 mA at 0.63 V, so a feed shared by both copies (124.4 mA) may have at most
+50.6 milliohm and one for each copy at most 101 milliohm.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 66 islands of spare cells (``doc/spec.rst``, Spare cells), named ``spare_cCC_rR_KIND``, every
+register within 18.8 um of one. Their inputs are tied within the island, their outputs are unloaded and their flops
+are clocked by nothing and on no chain. A metal-only ECO can rewire them, and an ECO that needs a new clock gate, a
+threshold or drive change or a moved cell needs the base layers.

@@ -50,7 +50,7 @@ dual-breakdown:
 
 .PHONY: dual-power-compare dual-power-compare-fail
 dual_power_compare = python3 speed_grade/power_compare.py --reference $(PR_MEASURE)/final_breakdown.txt --grade $(1) \
-    --reference-period 1.0 --grade-period $(DUAL_PERIOD)
+    --reference-period 1.0 --grade-period $(DUAL_PERIOD) --name derivative
 dual-power-compare:
 	$(MAKE) --no-print-directory pr-breakdown-final > /dev/null
 	$(call dual_power_compare,$(DUAL_MEASURE)/final_breakdown.txt) > $(DUAL_MEASURE)/power_compare.txt; status=$$?; \

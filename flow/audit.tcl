@@ -5,7 +5,30 @@ read_sdc $sdc
 set failures {}
 
 # every endpoint constrained, no clock missing or looping
+# A section of the report that lists only spare cells' pins (CHECK_SPARES, a name pattern) is left out: their
+# clocks are tied off until an ECO wires them.
 with_output_to_variable setup_report { check_setup -verbose }
+if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
+    set kept {}
+    set section {}
+    set items 0
+    set spares 0
+    foreach line [concat [split $setup_report \n] [list "END"]] {
+        if {[string trim $line] eq ""} continue
+        if {[string match " *" $line]} {
+            lappend section $line
+            incr items
+            if {[string match $::env(CHECK_SPARES) [string trim $line]]} { incr spares }
+            continue
+        }
+        if {[llength $section] && !($items && $items == $spares)} { lappend kept {*}$section }
+        if {[llength $section] && $items && $items == $spares} { puts "audit: [lindex $section 0] ($spares spare pins) left out" }
+        set section [list $line]
+        set items 0
+        set spares 0
+    }
+    set setup_report [join $kept \n]
+}
 if {[string trim $setup_report] ne ""} {
     puts $setup_report
     lappend failures "check_setup is not clean under $sdc"

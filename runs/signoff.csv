@@ -14,6 +14,21 @@ pdnp,setup_slack_ns,0.016752
 pdnp,synth_cells,73739
 pdnp,timed_endpoints,26686
 pdnp,wire_length_um,478911
+pdnp_dual,bench_llr_bits_per_cycle,2
+pdnp_dual,bench_sample_to_llr_cycles,22
+pdnp_dual,cell_area_um2,10492
+pdnp_dual,core_area_um2,23673.4
+pdnp_dual,die_area_um2,24383
+pdnp_dual,excepted_endpoints,492
+pdnp_dual,exceptions,15
+pdnp_dual,hold_slack_ns,0.013343
+pdnp_dual,max_delays_ns,8.5
+pdnp_dual,period_ns,1
+pdnp_dual,power_mw,39.187
+pdnp_dual,setup_slack_ns,0.010271
+pdnp_dual,synth_cells,74942
+pdnp_dual,timed_endpoints,26710
+pdnp_dual,wire_length_um,474399
 pdnp_llr_limit,bench_llr_bits_per_cycle,2
 pdnp_llr_limit,bench_sample_to_llr_cycles,22
 pdnp_llr_limit,cell_area_um2,10313.9

@@ -129,8 +129,8 @@ says = "FAIL crossing skew at FF"
 needs = ["build/dual/build/flow/11_final.odb", "build/dual/build/flow/11_final.spef"]
 
 [[fault]]
-name = "dual_scan_tied_scan_input"
-patch = "tests/cases/checks/scan_tied_scan_input.patch"
+name = "dual_scan_tied_design_input"
+patch = "tests/cases/checks/scan_tied_design_input.patch"
 command = "make dual-check-scan"
 says = "FAIL chain"
 needs = ["build/dual/build/flow/11_final.odb"]

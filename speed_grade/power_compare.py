@@ -57,10 +57,11 @@ def main():
     parser.add_argument("--grade", required=True, help="the grade's breakdown")
     parser.add_argument("--reference-period", type=float, required=True)
     parser.add_argument("--grade-period", type=float, required=True)
+    parser.add_argument("--name", default="grade", help="the level's name in the tables")
     args = parser.parse_args()
     old, new = read(args.reference), read(args.grade)
     scale = args.reference_period / args.grade_period
-    print("power over each run's window at SS: release 1.2 (%s) against the grade (%s)" % (args.reference, args.grade))
+    print("power over each run's window at SS: release 1.2 (%s) against the %s (%s)" % (args.reference, args.name, args.grade))
     print("scaled: 1.2's internal and switching power times %.4f (clk_sym %.3f ns against %.3f ns); leakage and "
           "memory figures unscaled" % (scale, args.reference_period, args.grade_period))
     for name in TABLES:
@@ -69,7 +70,7 @@ def main():
             fail("the %s tables have other rows: %s against %s" % (name, sorted(rows_old), sorted(rows_new)))
         print()
         if name == "kind":
-            print("%-12s %9s %9s %9s %9s" % (name, "1.2", "scaled", "grade", "change"))
+            print("%-12s %9s %9s %9s %9s" % (name, "1.2", "scaled", args.name, "change"))
             for key in rows_old:
                 before = rows_old[key]["mW"]
                 scaled = before * (scale if key in ("internal", "switching") else 1.0)
@@ -79,7 +80,7 @@ def main():
                 after = rows_new[key]["mW"]
                 print("%-12s %9.3f %9.3f %9.3f %+9.3f" % (key, before, scaled, after, after - scaled))
             continue
-        print("%-12s %7s %7s %9s %9s %9s %9s %9s %9s" % (name, "cells", "cells", "1.2", "scaled", "grade", "change",
+        print("%-12s %7s %7s %9s %9s %9s %9s %9s %9s" % (name, "cells", "cells", "1.2", "scaled", args.name, "change",
                                                          "leak 1.2", "leak"))
         for key in rows_old:
             a, b = rows_old[key], rows_new[key]
