@@ -613,11 +613,105 @@ The grade's own make targets, of releases 1.3 and 1.3.1:
 Release 1.4: the dual-actuator derivative
 -----------------------------------------
 
-Release 1.4 is in progress. The derivative, the level ``pdnp_dual``, implements the function of release 1.2 at
-1.0 GHz again from RTL to GDS in a 2:1 outline with spare cells, in its own copy of the project (``dual/dual.mk``,
-``flow/derivative.mk``). Its locked limits are those of ``signoff/pdnp_dual.limits.toml``: a die of at most
-25,000 um2, a static drop of at most 2% per rail, an output delay of 1.1 ns on wr_out, and the power goals of release
-1.2. No figure of the derivative has been made yet, so its column in the README's table reads pending.
+.. image:: layout_dual.png
+   :alt: routed pdnp_dual block, 2:1, with the registers of each unit coloured and the six memories along the south
+         edge outside the middle third
+
+Release 1.4 is the level ``pdnp_dual``: the function of release 1.2 (the twice-patched RTL, ID version 2, the
+coefficient memory gates) at 1.0 GHz, implemented again from synthesis to GDS in a 2:1 outline for a column of two
+detectors, with 66 islands of spare cells for metal-only ECOs. It is built in its own copy of the project
+(``dual/dual.mk`` over ``flow/derivative.mk``, the mechanism that the speed grade now shares), with the sources of
+release 1.2, its locked bench unchanged, and the derivative's constraints and layout scripts (``dual/constraints``,
+``dual/flow``) over the block's. Its locked limits (``signoff/pdnp_dual.limits.toml``) add to 1.2's a die of at most
+25,000 um2, a static drop of 2% per rail and an output delay of 1.1 ns on wr_out, and keep 1.2's power goals. The
+outline, floorplan, grid, clock plan, spare cells, recovery and pair budgets are derived in ``doc/spec.rst`` (Dual-actuator
+derivative), and the runs that decided them are in ``runs/dual1.rst``.
+
+The figures below are those of run dual2, the layout that the developers' build made from commit 4970bbc and signed
+off with ``--record`` (every check but the faults passing, the scan fault then fixed), with the own checks on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Run dual2
+   * - Setup slack at SS, both modes
+     - 0 ps or more
+     - +10.3 ps (func), +441.2 ps (shift)
+   * - Hold slack at FF
+     - 0 ps or more
+     - +13.3 ps
+   * - Insertion delay at SS, clk_sym and clk_qtr (own check)
+     - 350 and 420 ps
+     - 231.3 ps and 243.8 ps (trial tree at placement in run dual1: 250.0 and 273.3 ps)
+   * - Skew within each domain at SS (own check)
+     - 80 ps
+     - 21.8 ps (clk_qtr)
+   * - Crossing pairs, SS and FF (own check)
+     - 80 ps
+     - 12.1 ps, 14.8 ps
+   * - Static drop, sign-off at SS over the window
+     - 2%
+     - 0.32% (2.0 mV)
+   * - Static drop at FF, own check, workload and vectorless
+     - 2%
+     - 0.18% (VDD), 0.20% (VSS); 1.91% vectorless
+   * - Power and leakage at SS over the window, 5,270 to 9,270 ns
+     - 40.0 mW, 1.35 mW
+     - 39.19 mW, 1.25 mW (1.2: 39.33 mW, 1.28 mW; ``make dual-power-compare``)
+   * - SLVT share of cells
+     - 35%
+     - 3.8%
+   * - Outline, starting utilization, die
+     - 2:1 at 52%, 25,000 um2
+     - 2.000 at 51.98%, 219.726 x 110.970 um, 24,383 um2
+   * - Latency, loop, throughput
+     - 28 cycles, 14 cycles, 2 bits a cycle
+     - 22, 11, 2.000
+   * - Spare cells (own check)
+     - about 1% of the cell area, every register within about 20 um of an island
+     - 66 islands, 924 cells, 96.2 um2 (0.92%), farthest register 18.77 um, every spare as inserted
+   * - wr_out under wr_in (own check)
+     - one M7 track, 0.064 um
+     - 0.000 um for all 144 bits
+   * - Stacked pair (``make dual-pair``)
+     - no router violation, bus met at SS and FF
+     - 0 violations; setup +1,529.9 ps at SS, hold +131.3 ps at FF
+   * - Final netlist against the twice-patched RTL
+     - equal
+     - EQUIVALENT (``make dual-equiv-final``)
+   * - Timing views against 1.2's, arc by arc
+     - no arc lost, added or related to another clock
+     - 2,158 arcs at each corner, none lost, added or re-related (``make dual-view-changes``)
+
+The threshold recovery raised 6,754 SLVT cells to LVT and 9,154 LVT cells to RVT in run dual2 (``recover`` stage,
+``reports/recover_swaps.txt``) at a margin of 5 ps, against which the flow's extracted slack read at most 1.7 ps
+above the sign-off's (``make dual-recover-margin``).
+
+Release 1.4 is not yet signed off: ``make signoff`` from a clean clone and ``signoff run signoff/pdnp_dual.toml
+--release`` on that build have not run.
+
+The derivative's own targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Builds or checks
+   * - ``make dual-place``, ``make dual-gds``, ``make dual-handoff``
+     - its flow in the copy through placement or to GDS, and its hand-off folder
+   * - ``make signoff-dual``
+     - the above, ``make dual-ci``, the whole sign-off and every own check below with its bad input
+   * - ``make dual-ci``
+     - the flow through placement, the constraint audit, early sign-off and the proof of the placed netlist
+   * - ``make dual-checks``
+     - the project's own checks inside the copy (crossings, clock tree, floorplan at 2:1, drop at FF, loop, reset,
+       scan without the spares, hand-off views)
+   * - ``make dual-check-spares``, ``make dual-check-pin-column``, ``make dual-pair``
+     - spare cells, wr_out under wr_in, the stacked pair; each with a ``-fail`` target on its bad inputs
+   * - ``make dual-view-changes``, ``make dual-power-compare``, ``make dual-recover-margin``
+     - the views and the window's power against 1.2's, and the recovery margin against the sign-off
 
 Continuous integration
 ----------------------

@@ -206,3 +206,11 @@ drc_seed29,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 29 on the 1.0 fi
 drc_seed30,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 30 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
 drc_windows2,drc windows,,,,,,,427fb2d,make drc-windows over the default draw of clean8's 1.0 run and seeds 1 to 30: 229 of 252 windows judged, 23 not
 ci20,ci,,,,,,,c1350e7,.ci/run on a clean clone with an empty HOME alone on the machine: 13 steps pass in 18 min 44 s
+ring_patch1,bench,,,,,,,e8ddea9,grade's bench with speed_grade/ring.patch in a worktree: run test=ring passes at 0.908 ns (seeds 1 to 4) and on 1.2's RTL at 1.000 ns; all twelve runs pass with the locked workload line; mutant 93 fails (pairs 7 and 8 refused); the mutant escapes at 0.936 ns
+dual_pair_dev,pair,1523.0,0.0,135.8,,0,,e8ddea9,stacked pair on release 1.2's views: 0 router violations; bus setup +1523.0 ps at SS and hold +135.8 ps at FF
+dual_place1,place,26.0,0.0,,,,10223,e8ddea9,derivative's first placement (2:1 core 217.46 x 108.81 um at 52% with 60 spare islands): 79768 cells; SLVT 11.2%
+dual_cts1,cts,27.1,0.0,10.0,,,10390,e8ddea9,trial clock tree of the derivative: insertion 250.0 ps clk_sym and 273.3 ps clk_qtr; skew 27.8 ps; crossing pairs within 27.6 ps; the block's tree kept
+dual_early1,signoff early,,,,,,,e8ddea9,signoff --early on the derivative's placed DEF: PARTIAL with lock placement constrained exceptions and sdc passing
+dual1,signoff,10.96,0.0,13.71,0,0,10470,89dd826,derivative's first layout (60 islands): every sign-off check passes but the record (no row yet); 39.14 mW; die 24371 um2; spare check fails: farthest register 23.46 um from an island
+dual_try1,final,5.0,0.0,14.3,,,,89dd826,spare search by nearest free place (10 x 6 islands) in a copy of the flow: farthest register 20.33 um; 3 registers over 20 um
+dual2,signoff,10.27,0.0,13.34,0,0,10492,4970bbc,derivative with 66 islands (11 x 6): signoff --record passes 28 checks and fails on the scan fault planted on a spare flop (fixed at 6b2cd48); 39.19 mW and 1.25 mW; die 24383 um2; every own check and bad input passes; farthest register 18.77 um; pair setup +1529.9 ps SS and hold +131.3 ps FF; EQUIVALENT
