@@ -14,7 +14,7 @@ $(eval $(call derivative,dual,$(DUAL),dual,$(DUAL_PATCHES),$(DUAL_LIMITS),$(DUAL
 # the derivative's flow, its hand-off and its checks, as the block's own targets do them
 .PHONY: signoff-dual dual-breakdown dual-ci
 DUAL_RUN := build/signoff/pdnp_dual
-signoff-dual: dual-gds dual-handoff dual-final_picture dual-path_classes
+signoff-dual: eco-copy dual-gds dual-handoff dual-final_picture dual-path_classes
 	$(MAKE) --no-print-directory dual-ci
 	signoff run signoff/pdnp_dual.toml -j $(THREADS) --out $(DUAL_RUN)
 	$(MAKE) --no-print-directory dual-checks
@@ -33,7 +33,7 @@ signoff-dual: dual-gds dual-handoff dual-final_picture dual-path_classes
 
 # the derivative's flow through placement with the constraint audit, the early sign-off on its placed DEF and the
 # proof of its placed netlist, as CI does them for the block and the grade; they run in make signoff, since with
-# them CI would take about 27 minutes
+# them CI would take about 24 minutes
 dual-ci: dual-copy
 	$(MAKE) --no-print-directory dual-place
 	$(MAKE) --no-print-directory dual-ci-audit
