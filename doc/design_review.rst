@@ -318,8 +318,10 @@ plan. "Covered by" names the run or test that judged each fix on the derivative'
        wires and the clk_wr offset. Hold rests on each block's 0 ns minimum input delay while the lower block's
        clk_wr is not later than the upper's by more than the upper's clock-to-wr_out time at FF, a bound that the
        integration notes state.
-     - the sign-off's port budgets of ``pdnp_dual``; the pair timed at SS and FF in the parent with both blocks' views
-       and the channel's wires (``make dual-pair``)
+     - the sign-off's port budgets of ``pdnp_dual`` (run dual2: wr_out setup +604.9 ps at SS against 1.1 ns); the pair
+       timed at SS and FF in the parent with both blocks' views and the channel's wires (``make dual-pair``, run
+       dual2: setup +1,529.9 ps at SS, hold +131.3 ps at FF). The plan's hold bound left out the wr_in hold
+       requirement, and the integration notes give 57 ps (``runs/dual1.rst``).
    * - D2
      - The plan sized the block's grid to the whole 3%. At the 40 mW goal each block draws 63.5 mA and the pair
        127 mA through the SoC's feed of the M9 pins, so any feed resistance (50 milliohm adds 6.3 mV, 4.0% in all)
@@ -327,8 +329,9 @@ plan. "Covered by" names the run or test that judged each fix on the derivative'
      - high
      - The block takes 2% of the 3% in its limits, and the integration notes give the SoC its 1% with each block's
        supply current at the window's power.
-     - the sign-off's drop check of ``pdnp_dual`` and the own drop check at FF (``make dual-checks``); integration
-       notes
+     - the sign-off's drop check of ``pdnp_dual`` (run dual2: 0.32% at SS over the window) and the own drop check at FF
+       (``make dual-checks``, run dual2: 0.18% and 0.20% with the workload, 1.91% vectorless); integration notes
+       (62.2 mA a copy at 39.19 mW)
    * - D3
      - The insertion delay was estimated to the LLR registers 217 um away. A tree's insertion is set by its farthest
        sink, in the east corners about 274 um away, and the crossing pairs tie the three read-path domains together,
@@ -337,8 +340,9 @@ plan. "Covered by" names the run or test that judged each fix on the derivative'
      - Estimated from the farthest sink at the block's measured rate (about 260 ps clk_sym, 280 ps clk_qtr), and
        judged on a trial tree at placement before any route, with a buffered trunk toward the east third as the
        lever.
-     - the trial tree of run dual1 (250 ps and 273 ps, crossing pairs within 28 ps); the own insertion, skew and
-       crossing checks at SS and FF on the final layout (``make dual-checks``)
+     - the trial tree of run dual_cts1 (250.0 ps and 273.3 ps, crossing pairs within 27.6 ps); the own insertion, skew
+       and crossing checks at SS and FF on the final layout (``make dual-checks``, run dual2: 231.3 ps and 243.8 ps,
+       crossing pairs 12.1 and 14.8 ps)
    * - D4
      - The islands listed a scan flop with reset, which the kit does not have. A register reset to 31 in the manner
        of 1.1 would need a gate in front of D from an island that also gives the ECO its logic, or a non-scan flop
@@ -347,7 +351,8 @@ plan. "Covered by" names the run or test that judged each fix on the derivative'
      - Each island holds the kit's scan flop with an AND and an OR reserved for its synchronous reset, and ties its
        clock, scan enable and scan input so that a metal change can clock it and stitch it into its own clock's
        chain segment.
-     - the own spare-cell check with its bad inputs (``make dual-check-spares``, ``make dual-check-spares-fail``)
+     - the own spare-cell check with its bad inputs (``make dual-check-spares``, ``make dual-check-spares-fail``, run
+       dual2: 66 islands, every flop's inputs on its island's low tie and on no chain)
    * - D5
      - Threshold recovery raises every cell outside the clock tree where setup allows, and a spare gate has no timed
        path, so each island's LVT gate would become RVT. 1.2's clock gates and threshold swaps change base layers,
@@ -356,4 +361,5 @@ plan. "Covered by" names the run or test that judged each fix on the derivative'
      - The spares are marked do-not-touch, and recovery skips them, so no stage resizes, swaps, moves or removes
        them. A metal-only ECO rewires spare cells only; clock gates and threshold changes need base layers and are
        outside it (``doc/spec.rst``, Spare cells).
-     - the own spare-cell check on the final layout (each spare's cell and place as inserted)
+     - the own spare-cell check on the final layout (each spare's cell and place as inserted, run dual2: 0 changed);
+       the recovery stage's log (66 spares skipped)
