@@ -215,3 +215,4 @@ dual1,signoff,10.96,0.0,13.71,0,0,10470,89dd826,derivative's first layout (60 is
 dual_try1,final,5.0,0.0,14.3,,,,89dd826,spare search by nearest free place (10 x 6 islands) in a copy of the flow: farthest register 20.33 um; 3 registers over 20 um
 dual2,signoff,10.27,0.0,13.34,0,0,10492,4970bbc,derivative with 66 islands (11 x 6): signoff --record passes 28 checks and fails on the scan fault planted on a spare flop (fixed at 6b2cd48); 39.19 mW and 1.25 mW; die 24383 um2; every own check and bad input passes; farthest register 18.77 um; pair setup +1529.9 ps SS and hold +131.3 ps FF; EQUIVALENT
 dual_ci2,signoff early,,,,,,,6b2cd48,make dual-ci on run dual2 (flow placed): both constraint audits and the bad case pass; early sign-off PARTIAL with 5 passed; placed netlist EQUIVALENT; 251 s
+ci21,ci,,,,,,,a450be5,.ci/run on a clean clone of a450be5 with an empty HOME beside run clean10: 13 steps pass in 1009 s (16 min 49 s)
