@@ -809,16 +809,16 @@ Outline
      - Value
    * - Standard cells after scan, every flop counted as its scan flop (74,948 cells)
      - 9,867.4 um2
-   * - Spare cells, 60 islands of 14 cells
-     - 87.5 um2
+   * - Spare cells, 66 islands of 14 cells
+     - 96.2 um2
    * - Memories
      - 2,340.8 um2
    * - Core at 52% starting utilization
-     - 23,662 um2
+     - 23,673 um2
    * - Core at 2 to 1, on the site and row grid
-     - 217.46 x 108.81 um
+     - 217.57 x 108.81 um
    * - Die, with 1.08 um on every side
-     - 219.62 x 110.97 um (24,371 um2, within 25,000 um2)
+     - 219.73 x 110.97 um (24,383 um2, within 25,000 um2)
 
 Pins stay on the block's edges: samples, clk_sym, the resets of the read path and the ring, the ring, the node
 number and scan on the west, the LLRs on the east, wr_in, clk_wr and rst_wr_n on the north and wr_out on the south.
@@ -865,9 +865,10 @@ toward the east third as the lever if it falls short. The trial tree of run dual
 Spare cells
 ~~~~~~~~~~~
 
-Sixty islands stand on a grid of 10 columns and 6 rows, so that every point of the core lies within about 20 um
-(Manhattan) of one. An island whose grid point falls on a memory or a fence takes the nearest free place, at least
-4 um from any other island. Each island holds these cells, all RVT but one.
+Sixty-six islands stand on a grid of 11 columns and 6 rows, about 19.8 by 18.1 um, so that every point of the core
+lies within 19 um (Manhattan) of a grid point. Ten columns would leave 19.9 um, no margin for the islands that the
+memories push aside (``runs/dual1.rst``). An island whose grid point falls on a memory or a fence takes the nearest
+free place, at least 4 um from any other island. Each island holds these cells, all RVT but one.
 
 .. list-table::
    :header-rows: 1
@@ -889,7 +890,7 @@ Sixty islands stand on a grid of 10 columns and 6 rows, so that every point of t
 Every input is tied through the island's tie cells, every output is left unloaded, and the flop's clock, scan enable
 and scan input are tied low, so that it is on no chain and clocked by nothing. The islands are placed and fixed in
 the floorplan, before any of the design's cells, and marked do-not-touch, so placement flows around them and no later
-stage, threshold recovery included, resizes, swaps, moves or removes them. Their 840 cells take 87.5 um2, 0.9% of
+stage, threshold recovery included, resizes, swaps, moves or removes them. Their 924 cells take 96.2 um2, 0.9% of
 the standard-cell area.
 
 A metal-only ECO can rewire these cells and nothing else. It can add logic from the islands' gates, add a register
