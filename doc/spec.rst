@@ -859,7 +859,7 @@ that rate, about 0.93 ps per um, clk_sym comes to about 260 ps against a budget 
 against 420 ps. The crossing pairs tie clk_sym, clk_half and clk_qtr together, so the tree of the block (one trunk,
 LVT buffers from BUFx4 to BUFx16f, wires estimated on M5, a skew bound of 40 ps, the memory gates fed beside a
 register leaf as in the speed grade) is judged on a trial tree at placement before any route, with a buffered trunk
-toward the east third as the lever if it falls short. The trial tree of run dual1 came to 250 ps for clk_sym and
+toward the east third as the lever if it falls short. The trial tree of run dual_cts1 came to 250 ps for clk_sym and
 273 ps for clk_qtr at SS, with skews of 13 and 28 ps and crossing pairs within 28 ps, so the block's tree serves.
 
 Spare cells
@@ -906,7 +906,8 @@ so the threshold recovery of release 1.2 is a stage of its flow, between the rou
 extraction of the routed block. SLVT cells and then LVT cells outside the clock tree, the port paths, the
 synchronizers and the spares are raised one threshold where their slack allows, in steps, and every path left below
 the margin gets its slowest swap back. A swap keeps setup in both modes at SS at or above the margin, 5 ps as in
-release 1.2, where the flow's slack read at most 0.3 ps above the sign-off's.
+release 1.2, where the flow's slack read at most 0.3 ps above the sign-off's. On the derivative's layout the flow read
+at most 1.7 ps above the sign-off's (``make dual-recover-margin``, run dual2), so the margin holds.
 
 Stacked pair
 ~~~~~~~~~~~~
