@@ -103,6 +103,30 @@ dual-recover-margin:
 	grep '^MARGIN .* sign-off ' $(DUAL_FLOW)/logs/margin.log | awk '{ print $$NF, $$0 }' | sort -g -r | cut -d' ' -f2- >> $(DUAL_MARGIN)
 	head -6 $(DUAL_MARGIN)
 
+# after release 1.4: the DRC deck's draws on the derivative's layout. The deck judges 53 of the die's 264 windows in a
+# run; the whole sign-off makes the default draw, and make dual-drc-seeds the draws of DUAL_DRC_SEEDS, each in its own
+# folder, DUAL_DRC_PARALLEL at a time. make dual-drc-windows counts the windows that the draws judged and lists those
+# that none picked. Not part of make signoff.
+.PHONY: dual-drc-seeds dual-drc-windows dual-drc-windows-fail
+DUAL_DRC_SEEDS ?= $(shell seq 1 10)
+DUAL_DRC_PARALLEL ?= 2
+DUAL_DRC_RUNS := $(DUAL_RUN) $(foreach seed,$(DUAL_DRC_SEEDS),build/signoff/dual_drc_seed$(seed))
+dual-drc-seeds:
+	printf '%s\n' $(DUAL_DRC_SEEDS) | xargs -P $(DUAL_DRC_PARALLEL) -I SEED sh -c \
+	    'signoff run signoff/pdnp_dual.toml --only drc --seed SEED -j 3 --out build/signoff/dual_drc_seedSEED \
+	     > build/signoff/dual_drc_seedSEED.log 2>&1; tail -1 build/signoff/dual_drc_seedSEED.log'
+
+dual-drc-windows:
+	python3 speed_grade/drc_windows.py --def $(DUAL_FINAL).def --columns 22 --rows 12 $(DUAL_DRC_RUNS) > $(DUAL)/drc_windows.txt; status=$$?; \
+	    grep -v '^UNJUDGED' $(DUAL)/drc_windows.txt; echo "listed in $(DUAL)/drc_windows.txt"; exit $$status
+
+# its bad input: a draw whose one window file is cut short
+dual-drc-windows-fail: CHECKS = $(DUAL)/checks_bad
+dual-drc-windows-fail:
+	@rm -rf $(DUAL)/checks_bad/drc_cut && mkdir -p $(DUAL)/checks_bad/drc_cut/drc
+	@head -c 4096 $(DUAL_RUN)/drc/window0.gds > $(DUAL)/checks_bad/drc_cut/drc/window0.gds
+	$(call check_fails,dual_drc_window_cut,python3 speed_grade/drc_windows.py --def $(DUAL_FINAL).def --columns 22 --rows 12 $(DUAL)/checks_bad/drc_cut,FAIL .*window0.gds)
+
 # small layout picture of the derivative for the README, drawn by KLayout from its final DEF
 doc/layout_dual.png: $(DUAL_FINAL).def flow/picture.py
 	@mkdir -p $(DUAL_FLOW)/logs

@@ -139,11 +139,20 @@ With the lower copy 44.5 ps ahead, hold at FF has 131.3 ps, so the lower copy's 
 give (57 ps). The plan's statement of that bound, the upper block's clock-to-wr_out time at FF, leaves out the wr_in
 hold requirement, since the block's port budgets count from the mean clock arrival at its registers.
 
+DRC draws
+---------
+
+After the layout was fixed, the DRC deck ran on it with seeds 1 to 10 (runs dual_drc_seed1 to dual_drc_seed10,
+``make dual-drc-seeds``, two at a time with 3 jobs each beside run clean10, 700 to 768 s each). Every draw passed with
+0 violations. With the default draw of run dual2 they judged 209 of the die's 264 windows of about 10 by 9 um (a grid
+of 22 by 12, ``make dual-drc-windows``, run dual_drc_windows1); 55 were picked by no draw, and 10 of the 66 islands'
+flops lie in such windows.
+
 What was not run
 ----------------
 
 - ``make signoff`` from a clean clone with the derivative, and ``--release`` on ``pdnp_dual``.
-- The DRC deck's seeds on the derivative: its default draw judged 53 of the die's 264 windows.
+- The DRC deck on the 55 windows that neither the default draw nor seeds 1 to 10 picked.
 - The derivative's power over the whole workload run.
 - The pair with an SoC clock tree: its parent drives clk_wr from one port buffer.
 

@@ -216,3 +216,14 @@ dual_try1,final,5.0,0.0,14.3,,,,89dd826,spare search by nearest free place (10 x
 dual2,signoff,10.27,0.0,13.34,0,0,10492,4970bbc,derivative with 66 islands (11 x 6): signoff --record passes 28 checks and fails on the scan fault planted on a spare flop (fixed at 6b2cd48); 39.19 mW and 1.25 mW; die 24383 um2; every own check and bad input passes; farthest register 18.77 um; pair setup +1529.9 ps SS and hold +131.3 ps FF; EQUIVALENT
 dual_ci2,signoff early,,,,,,,6b2cd48,make dual-ci on run dual2 (flow placed): both constraint audits and the bad case pass; early sign-off PARTIAL with 5 passed; placed netlist EQUIVALENT; 251 s
 ci21,ci,,,,,,,a450be5,.ci/run on a clean clone of a450be5 with an empty HOME beside run clean10: 13 steps pass in 1009 s (16 min 49 s)
+dual_drc_seed1,signoff drc,,,,,0,,ce2badc,signoff --only drc --seed 1 on the derivative's final layout (run dual2): PASS (53 windows)
+dual_drc_seed2,signoff drc,,,,,0,,ce2badc,signoff --only drc --seed 2 on the derivative's final layout (run dual2): PASS (53 windows)
+dual_drc_seed3,signoff drc,,,,,0,,ce2badc,signoff --only drc --seed 3 on the derivative's final layout (run dual2): PASS (53 windows)
+dual_drc_seed4,signoff drc,,,,,0,,ce2badc,signoff --only drc --seed 4 on the derivative's final layout (run dual2): PASS (53 windows)
+dual_drc_seed5,signoff drc,,,,,0,,ce2badc,signoff --only drc --seed 5 on the derivative's final layout (run dual2): PASS (53 windows)
+dual_drc_seed6,signoff drc,,,,,0,,ce2badc,signoff --only drc --seed 6 on the derivative's final layout (run dual2): PASS (53 windows)
+dual_drc_seed7,signoff drc,,,,,0,,ce2badc,signoff --only drc --seed 7 on the derivative's final layout (run dual2): PASS (53 windows)
+dual_drc_seed8,signoff drc,,,,,0,,ce2badc,signoff --only drc --seed 8 on the derivative's final layout (run dual2): PASS (53 windows)
+dual_drc_seed9,signoff drc,,,,,0,,ce2badc,signoff --only drc --seed 9 on the derivative's final layout (run dual2): PASS (53 windows)
+dual_drc_seed10,signoff drc,,,,,0,,ce2badc,signoff --only drc --seed 10 on the derivative's final layout (run dual2): PASS (53 windows)
+dual_drc_windows1,drc windows,,,,,,,ce2badc,make dual-drc-windows over the default draw of dual2 and seeds 1 to 10: 209 of 264 windows judged; 55 not; 10 of the 66 spare flops in unjudged windows; bad input fails
