@@ -48,6 +48,22 @@ dual-breakdown:
 	$(call pr_breakdown,$(DUAL_RUN),$(DUAL_FINAL).def,$(DUAL_LIMITS),$(DUAL_MEASURE)/final_breakdown.txt,\
 	    signoff run signoff/pdnp_dual.toml)
 
+# power over the whole workload run, as release 1.2 and the grade are measured there (make pr-measure-final-whole,
+# make sg-measure-whole): the derivative's configuration with the limits of release 1.1, which set no window, and
+# its faults left out; not part of make signoff
+.PHONY: dual-measure-whole
+$(DUAL_MEASURE)/dual_whole.toml: signoff/pdnp_dual.toml
+	@mkdir -p $(@D)
+	sed -e 's|^include = "signoff/pdnp_dual.limits.toml"|include = "signoff/pdnp_llr_limit.limits.toml"|' \
+	    -e '/^# the project.s own checks/,$$d' $< > $@
+	grep -q 'pdnp_llr_limit.limits.toml' $@
+	! grep -q '^\[\[fault\]\]' $@
+
+dual-measure-whole: $(DUAL_MEASURE)/dual_whole.toml dual-gds
+	signoff run $< --only power -j $(THREADS) --out build/signoff/dual_measure_whole
+	$(call pr_breakdown,build/signoff/dual_measure_whole,$(DUAL_FINAL).def,signoff/pdnp_llr_limit.limits.toml,\
+	    $(DUAL_MEASURE)/whole_breakdown.txt,make dual-measure-whole)
+
 .PHONY: dual-power-compare dual-power-compare-fail
 dual_power_compare = python3 speed_grade/power_compare.py --reference $(PR_MEASURE)/final_breakdown.txt --grade $(1) \
     --reference-period 1.0 --grade-period $(DUAL_PERIOD) --name derivative
