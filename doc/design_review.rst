@@ -298,7 +298,9 @@ Review of release 1.4
 
 Release 1.4 implements the function of release 1.2 again from synthesis to GDS as the dual-actuator derivative
 ``pdnp_dual``, in a 2:1 outline with spare cells (``runs/dual1.rst``). The rows below are the faults found in its
-plan. "Covered by" names the run or test that judged each fix on the derivative's layout.
+plan. "Covered by" names the run or test that judged each fix on the derivative's layout. Run clean11, ``make
+signoff`` from a clean clone of commit 4c584ed (release 1.4), built that layout again and found every figure named
+below from run dual2 again (``runs/clean11.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -505,7 +505,9 @@ Release 1.4: the dual-actuator derivative
 clk_sym 1.0 ns, laid out again from synthesis in a 2:1 outline for a column of two detectors, with 66 islands of
 spare cells for metal-only ECOs. The figures below are those of run dual2 (``runs/dual1.rst``), the final database
 ``build/dual/build/flow/11_final`` and the reports that ``make dual-handoff`` wrote from it into
-``build/dual/build/flow/handoff``, with the same files as the block's hand-off folder.
+``build/dual/build/flow/handoff``, with the same files as the block's hand-off folder. Run clean11, ``make signoff``
+from a clean clone of commit 4c584ed, release 1.4, built the same layout again and found the same figures
+(``runs/clean11.rst``); the hand-off of release 1.4 is that run's folder.
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +569,9 @@ The static drop adds across the block and the SoC's feed of its M9 pins. The blo
 0.63 V) and measures 0.32% (2.0 mV) at SS at the window's power in the sign-off, and 0.18% (VDD) and 0.20% (VSS) at FF
 with the workload's activity and 1.91% vectorless in the own check. The SoC keeps its feed to 1% (6.3 mV): at the
 window's 39.19 mW each copy draws 62.2 mA at 0.63 V, so a feed shared by both copies (124.4 mA) may have at most
-50.6 milliohm and one for each copy at most 101 milliohm.
+50.6 milliohm and one for each copy at most 101 milliohm. Over the whole workload run a copy draws 27.13 mW at SS
+(run dual_measure_whole, ``make dual-measure-whole``), 43.1 mA; the window's figure is the one to design the feed
+to.
 
 Spare cells
 ~~~~~~~~~~~

@@ -43,12 +43,13 @@ constraints/ still build release 1.0.
      - clean9, release9
    * - 1.4
      - ``pdnp_dual``
-     - pending
-     - in progress
-     - pending
+     - 4c584ed
+     - signed off
+     - clean11, release10
 
-Each table below names the run that made each of its figures. Run clean9 rebuilt releases 1.0 to 1.3.1 and found
-the figures of each equal to those of its record and of the runs before (``runs/clean9.rst``).
+Each table below names the run that made each of its figures. Run clean11 rebuilt releases 1.0 to 1.4 and found
+the figures of each equal to those of its record and of the runs before (``runs/clean11.rst``), as run clean9 had
+for releases 1.0 to 1.3.1 (``runs/clean9.rst``).
 
 Release 1.0
 -----------
@@ -629,13 +630,16 @@ derivative), and the runs that decided them are in ``runs/dual1.rst``.
 
 The figures below are those of run dual2, the layout that the developers' build made from commit 4970bbc and signed
 off with ``--record`` (every check but the faults passing, the scan fault then fixed), with the own checks on it.
+Run clean11, ``make signoff`` from a clean clone of commit 4c584ed, built the same layout again from synthesis and
+found every figure below again, the sign-off's record of dual2 among them (17 of 17), with SIGNOFF PASS (29 checks)
+and every own check and bad input passing (``runs/clean11.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Limit
-     - Run dual2
+     - Runs dual2 and clean11
    * - Setup slack at SS, both modes
      - 0 ps or more
      - +10.3 ps (func), +441.2 ps (shift)
@@ -660,6 +664,10 @@ off with ``--record`` (every check but the faults passing, the scan fault then f
    * - Power and leakage at SS over the window, 5,270 to 9,270 ns
      - 40.0 mW, 1.35 mW
      - 39.19 mW, 1.25 mW (1.2: 39.33 mW, 1.28 mW; ``make dual-power-compare``)
+   * - Power and leakage at SS over the whole workload run
+     - none
+     - 27.13 mW, 1.37 mW (1.2: 27.22 mW, 1.41 mW; run dual_measure_whole after the release, ``make
+       dual-measure-whole``)
    * - SLVT share of cells
      - 35%
      - 3.8%
@@ -689,8 +697,12 @@ The threshold recovery raised 6,754 SLVT cells to LVT and 9,154 LVT cells to RVT
 ``reports/recover_swaps.txt``) at a margin of 5 ps, against which the flow's extracted slack read at most 1.7 ps
 above the sign-off's (``make dual-recover-margin``).
 
-Release 1.4 is not yet signed off: ``make signoff`` from a clean clone and ``signoff run signoff/pdnp_dual.toml
---release`` on that build have not run.
+Release 1.4 is signed off: ``make signoff`` from a clean clone of commit 4c584ed with an empty HOME (run clean11,
+3 h 24 min, every step passed; ``runs/clean11.rst``) rebuilt releases 1.0 to 1.3.1 with their figures unchanged and
+the grade with its ring run, built the derivative from synthesis to GDS, and gave SIGNOFF PASS for all five
+configurations, with every own check and bad input passing on each layout and each final netlist EQUIVALENT.
+``signoff run signoff/pdnp_dual.toml --release`` on that build passed with 29 checks and 4 of 4 faults caught (run
+release10), and ``signoff lock`` passed in the developers' checkout. That commit is release 1.4.
 
 The derivative's own targets:
 
@@ -712,6 +724,9 @@ The derivative's own targets:
      - spare cells, wr_out under wr_in, the stacked pair; each with a ``-fail`` target on its bad inputs
    * - ``make dual-view-changes``, ``make dual-power-compare``, ``make dual-recover-margin``
      - the views and the window's power against 1.2's, and the recovery margin against the sign-off
+   * - ``make dual-drc-seeds``, ``make dual-drc-windows``, ``make dual-measure-whole``
+     - after the release: the DRC deck's draws of DUAL_DRC_SEEDS and the windows that they judged, and the power
+       over the whole workload run with 1.1's limits, which set no window; none is part of ``make signoff``
 
 Continuous integration
 ----------------------
@@ -728,8 +743,10 @@ ci-sg-model``, which regenerates every case and compares it with the cases that 
 the grade's run ``test=limit`` at 0.908 ns on its RTL with the patched bench, with the locked in-flight case failing
 on the guard (``make sg-bench-ci``, a few seconds). With them CI passed all 13 steps in 17 min 44 s on a clean clone
 of commit bc0b593 with an empty HOME, beside run clean9 (run ci17), in 17 min 7 s alone on a clean clone of commit
-6a13dc3 (run ci18), in 15 min 40 s on a clean clone of commit aaf4012 beside four DRC draws (run ci19), and in 18 min
-44 s alone on a clean clone of commit c1350e7 (run ci20).
+6a13dc3 (run ci18), in 15 min 40 s on a clean clone of commit aaf4012 beside four DRC draws (run ci19), in 18 min
+44 s alone on a clean clone of commit c1350e7 (run ci20), and in 16 min 49 s on a clean clone of commit a450be5
+beside run clean10 (run ci21). On a new machine it took 25 min 45 s on a clean clone of commit d6d8d49 beside run
+clean11, over its aim because clean11's eight threads shared the 15 cores (run ci22).
 
 The grade's source checks (lock, design, bench, coverage and mutants of ``signoff/pdnp_speed_grade.toml``, ``make
 sg-ci-signoff``) moved from CI to ``make signoff``, whose whole sign-off of the grade contains them. With them CI
@@ -835,7 +852,11 @@ Release 1.3.1:
   WAIT_ACKNOWLEDGE) survives the grade's bench at 0.908 ns; run ``test=ring`` catches it at 1.0 ns (1.2, run clean8).
   The bars pass with 19 of 20 control mutants caught. The test that it needs, a ring run at the grade's period whose
   second request follows the first's acknowledge inside the first's slot, is listed in ``tb/pending``; the bench may
-  not change beyond the in-flight case in this release.
+  not change beyond the in-flight case in this release. Release 1.4 gives it that test as a second patch of the
+  grade's bench, ``speed_grade/ring.patch`` (``doc/spec.rst``, section on the grade's ring run; run ring_patch1,
+  ``runs/dual1.rst``), and the row is gone from ``tb/pending``. In run clean11 the grade's sign-off passes with it
+  (bench 17 of 17, control mutants 100%, ``record`` 17 of 17), and ``make sg-ring-mutant-fail`` sees the ring run
+  fail on mutant 93 at 0.908 ns.
 - The grade's bench changes one line of the bench besides its cases: the folder that it reads the cases from, since
   the sign-off runs the bench from the project's root and the grade's cases exist only in its copy.
 - With the locked length, run ``test=limit`` at 0.908 ns fails on its guard at seed 1 of the project's simulator and of
@@ -863,5 +884,23 @@ Release 1.3.1:
 - The vectorless drop of the own check uses the timer's default activity, which reads 548 mW at FF, far above the
   workload's 35 mW; the grid was sized to it.
 
-The design has a single level, so flat timing across a hierarchy does not arise. For releases 1.0 to 1.2 and 1.3.1 no
-limit is believed to misstate the requirements; for release 1.3 see above (answered in 1.3.1 by the grade's bench).
+Release 1.4:
+
+- The ring run of ``speed_grade/ring.patch`` catches mutant 93 at 0.908 and 1.0 ns, the periods that the grade's
+  sign-off and 1.2's bench use, but misses it at 0.936 ns, where its requests fall differently in the clk_qtr cycle
+  (run ring_patch1, ``runs/dual1.rst``).
+- The stacked pair is timed with a parent clk_wr port and one buffer, not with the SoC's clock tree, so the clk_wr
+  offset between the copies' pins is a budget in the integration notes, not a measured figure of an SoC tree. Its
+  channel is 10.182 um, not 10, since both copies stand on the 0.192 um step of the M4 to M7 tracks.
+- The sign-off's DRC deck judges 53 of the derivative's 264 windows in a run. The default draw and seeds 1 to 10
+  passed on the layout of run dual2 and together judged 209 windows (run dual_drc_windows1, ``runs/dual1.rst``); the
+  other 55, with 10 of the 66 islands' flops, have not been judged by the deck.
+- The derivative's faults plant four own checks' bad inputs on its layout (crossings, scan, reset, a loaded spare);
+  the bad inputs of the spare-cell, pin-column, view, power-comparison and pair checks run in ``make signoff`` on
+  its layout, and the rest of the own checks' bad inputs on release 1.0 only.
+- The recovery margin of 5 ps rests on the flow's extracted slack reading at most 1.7 ps above the sign-off's on this
+  layout (``make dual-recover-margin``, run dual2); on another layout the difference is measured again, not assumed.
+
+The design has a single level, so flat timing across a hierarchy does not arise; the derivative's pair is timed with
+the copies' views and the channel's wires. For releases 1.0 to 1.2, 1.3.1 and 1.4 no limit is believed to misstate
+the requirements; for release 1.3 see above (answered in 1.3.1 by the grade's bench).

@@ -36,7 +36,7 @@ pr_measure_final_whole,signoff power,,,,,,10315,6de2a9f,release 1.2 over the who
 pr_drc_seed1,signoff drc,,,,,0,10315,6de2a9f,signoff --only drc --seed 1 on the 1.2 layout: pass; 51 of 252 windows
 pr_drc_seeds2to4,signoff drc,,,,,0,10315,6de2a9f,signoff --only drc --seeds 2 3 4 on the 1.2 layout: all pass; 51 of 252 windows each
 clean6,signoff,10.2,0.0,11.4,0,0,10315,f809360,make signoff from a clean clone of 6de2a9f: SIGNOFF PASS pdnp and pdnp_llr_limit with record; stopped at 1.2 for lack of pr-synth; make signoff-power-recovery at f809360 in the same clone: SIGNOFF PASS pdnp_power_recovery with record; own checks pass; EQUIVALENT; views within 2.0 ps
-release6,signoff release,10.2,0.0,11.4,0,0,10315,0e332e8,signoff run signoff/pdnp_power_recovery.toml --release on the clean6 build: SIGNOFF FAIL; 30 checks pass with lock and record; fault pr_ir_drop_hot_memories failed without the fault (its copy lacked start_status.txt, over 1 MB, which the route stage reads)
+release6,signoff release,10.2,0.0,11.4,0,0,10315,0e332e8,"signoff run signoff/pdnp_power_recovery.toml --release on the clean6 build: SIGNOFF FAIL; 30 checks pass with lock and record; fault pr_ir_drop_hot_memories failed without the fault (its copy lacked start_status.txt, over 1 MB, which the route stage reads)"
 ci8,ci,,,,,,,0e332e8,.ci/run on a clean clone with an empty HOME: 10 targets pass in 13 min 40 s
 release7,signoff release,10.2,0.0,11.4,0,0,10315,9af82fd,signoff run signoff/pdnp_power_recovery.toml --release on the clean6 build with a clean checkout: SIGNOFF PASS 31 checks with lock and record; 3 of 3 faults caught; release 1.2
 ci9,ci,,,,,,,9af82fd,.ci/run on a clean clone with an empty HOME: 10 targets pass in 10 min 42 s
@@ -91,7 +91,7 @@ sg_drc_seed15,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 15 on the gra
 sg_drc_seed16,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 16 on the grade's final layout: PASS (51 windows)
 sg_drc_seed17,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 17 on the grade's final layout: PASS (51 windows)
 sg_drc_seed18,signoff drc,,,,,0,,5f24d84,signoff --only drc --seed 18 on the grade's final layout: PASS (51 windows)
-sg_drc_windows,drc windows,,,,,,,aa47dba,make sg-drc-windows over the default draw of sg131_record and seeds 1 to 18: 222 of 252 windows judged, 30 not
+sg_drc_windows,drc windows,,,,,,,aa47dba,"make sg-drc-windows over the default draw of sg131_record and seeds 1 to 18: 222 of 252 windows judged, 30 not"
 sg_drc_seed19,signoff drc,,,,,0,,04fd4b1,signoff --only drc --seed 19 on the grade's final layout after the release: PASS (51 windows)
 sg_drc_seed20,signoff drc,,,,,0,,04fd4b1,signoff --only drc --seed 20 on the grade's final layout after the release: PASS (51 windows)
 sg_drc_seed21,signoff drc,,,,,0,,04fd4b1,signoff --only drc --seed 21 on the grade's final layout after the release: PASS (51 windows)
@@ -104,7 +104,7 @@ sg_drc_seed27,signoff drc,,,,,0,,04fd4b1,signoff --only drc --seed 27 on the gra
 sg_drc_seed28,signoff drc,,,,,0,,04fd4b1,signoff --only drc --seed 28 on the grade's final layout after the release: PASS (51 windows)
 sg_drc_seed29,signoff drc,,,,,0,,04fd4b1,signoff --only drc --seed 29 on the grade's final layout after the release: PASS (51 windows)
 sg_drc_seed30,signoff drc,,,,,0,,04fd4b1,signoff --only drc --seed 30 on the grade's final layout after the release: PASS (51 windows)
-sg_drc_windows2,drc windows,,,,,,,04fd4b1,make sg-drc-windows over the default draw of sg131_record and seeds 1 to 30: 231 of 252 windows judged, 21 not
+sg_drc_windows2,drc windows,,,,,,,04fd4b1,"make sg-drc-windows over the default draw of sg131_record and seeds 1 to 30: 231 of 252 windows judged, 21 not"
 sg_view_extrapolated,view comparison,,,,,,,219cc9e,make sg-view-extrapolated: 18480 SS and 19191 FF points outside the other table's axes (at most 3.804 beyond) compared by linear extrapolation; 2 arcs at SS move over 2 ps beyond their change inside; bad input fails
 pr_drc2_seed1,signoff drc,,,,,0,,8925f65,signoff --only drc --seed 1 on the 1.2 final layout after release 1.3.1: PASS (51 windows)
 pr_drc2_seed2,signoff drc,,,,,0,,8925f65,signoff --only drc --seed 2 on the 1.2 final layout after release 1.3.1: PASS (51 windows)
@@ -136,7 +136,7 @@ pr_drc2_seed27,signoff drc,,,,,0,,8925f65,signoff --only drc --seed 27 on the 1.
 pr_drc2_seed28,signoff drc,,,,,0,,8925f65,signoff --only drc --seed 28 on the 1.2 final layout after release 1.3.1: PASS (51 windows)
 pr_drc2_seed29,signoff drc,,,,,0,,8925f65,signoff --only drc --seed 29 on the 1.2 final layout after release 1.3.1: PASS (51 windows)
 pr_drc2_seed30,signoff drc,,,,,0,,8925f65,signoff --only drc --seed 30 on the 1.2 final layout after release 1.3.1: PASS (51 windows)
-pr_drc_windows,drc windows,,,,,,,2edbd00,make pr-drc-windows over the default draw of clean8's 1.2 run and seeds 1 to 30: 230 of 252 windows judged, 22 not; the four new cells' 3 windows all judged
+pr_drc_windows,drc windows,,,,,,,2edbd00,"make pr-drc-windows over the default draw of clean8's 1.2 run and seeds 1 to 30: 230 of 252 windows judged, 22 not; the four new cells' 3 windows all judged"
 eco_drc_seed1,signoff drc,,,,,0,,2369325,signoff --only drc --seed 1 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
 eco_drc_seed2,signoff drc,,,,,0,,2369325,signoff --only drc --seed 2 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
 eco_drc_seed3,signoff drc,,,,,0,,2369325,signoff --only drc --seed 3 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
@@ -157,7 +157,7 @@ eco_drc_seed17,signoff drc,,,,,0,,2369325,signoff --only drc --seed 17 on the 1.
 eco_drc_seed18,signoff drc,,,,,0,,2369325,signoff --only drc --seed 18 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
 eco_drc_seed19,signoff drc,,,,,0,,2369325,signoff --only drc --seed 19 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
 eco_drc_seed20,signoff drc,,,,,0,,2369325,signoff --only drc --seed 20 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
-eco_drc_windows,drc windows,,,,,,,a3d562f,make eco-drc-windows over the default draw of clean8's 1.1 run and seeds 1 to 20: 223 of 252 windows judged, 29 not; 47 of the 49 windows with new cells judged (2 with 13 cells not)
+eco_drc_windows,drc windows,,,,,,,a3d562f,"make eco-drc-windows over the default draw of clean8's 1.1 run and seeds 1 to 20: 223 of 252 windows judged, 29 not; 47 of the 49 windows with new cells judged (2 with 13 cells not)"
 drc_seed1,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 1 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
 drc_seed2,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 2 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
 drc_seed3,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 3 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
@@ -183,7 +183,7 @@ drc_seed22,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 22 on the 1.0 fi
 drc_seed23,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 23 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
 drc_seed24,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 24 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
 drc_seed25,signoff drc,,,,,0,,a3d562f,signoff --only drc --seed 25 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
-drc_windows,drc windows,,,,,,,c64719e,make drc-windows over the default draw of clean8's 1.0 run and seeds 1 to 25: 227 of 252 windows judged, 25 not
+drc_windows,drc windows,,,,,,,c64719e,"make drc-windows over the default draw of clean8's 1.0 run and seeds 1 to 25: 227 of 252 windows judged, 25 not"
 clean9,signoff,23.7,0.0,13.0,0,0,10736,bc0b593,make signoff on a clean clone with an empty HOME (2 h 8 min 29 s): SIGNOFF PASS for pdnp pdnp_llr_limit pdnp_power_recovery and pdnp_speed_grade with records 17 of 17 and figures unchanged; every own check and bad input; EQUIVALENT x4; grade's bench periods and guard
 release9,signoff release,23.7,0.0,13.0,0,0,10736,bc0b593,signoff --release of pdnp_speed_grade on the clean9 build (22 min 12 s): SIGNOFF PASS with 29 checks; 3 of 3 faults; release 1.3.1
 ci18,ci,,,,,,,6a13dc3,.ci/run on a clean clone with an empty HOME alone on the machine: 13 steps pass in 17 min 7 s
@@ -198,13 +198,13 @@ eco_drc_seed27,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 27 on the 1.
 eco_drc_seed28,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 28 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
 eco_drc_seed29,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 29 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
 eco_drc_seed30,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 30 on the 1.1 final layout after release 1.3.1: PASS (51 windows)
-eco_drc_windows2,drc windows,,,,,,,ee9d36d,make eco-drc-windows over the default draw of clean8's 1.1 run and seeds 1 to 30: 230 of 252 windows judged, 22 not; 48 of the 49 windows with new cells judged (row 2 column 12 with 8 cells not)
+eco_drc_windows2,drc windows,,,,,,,ee9d36d,"make eco-drc-windows over the default draw of clean8's 1.1 run and seeds 1 to 30: 230 of 252 windows judged, 22 not; 48 of the 49 windows with new cells judged (row 2 column 12 with 8 cells not)"
 drc_seed26,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 26 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
 drc_seed27,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 27 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
 drc_seed28,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 28 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
 drc_seed29,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 29 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
 drc_seed30,signoff drc,,,,,0,,ee9d36d,signoff --only drc --seed 30 on the 1.0 final layout after release 1.3.1: PASS (51 windows)
-drc_windows2,drc windows,,,,,,,427fb2d,make drc-windows over the default draw of clean8's 1.0 run and seeds 1 to 30: 229 of 252 windows judged, 23 not
+drc_windows2,drc windows,,,,,,,427fb2d,"make drc-windows over the default draw of clean8's 1.0 run and seeds 1 to 30: 229 of 252 windows judged, 23 not"
 ci20,ci,,,,,,,c1350e7,.ci/run on a clean clone with an empty HOME alone on the machine: 13 steps pass in 18 min 44 s
 ring_patch1,bench,,,,,,,e8ddea9,grade's bench with speed_grade/ring.patch in a worktree: run test=ring passes at 0.908 ns (seeds 1 to 4) and on 1.2's RTL at 1.000 ns; all twelve runs pass with the locked workload line; mutant 93 fails (pairs 7 and 8 refused); the mutant escapes at 0.936 ns
 dual_pair_dev,pair,1523.0,0.0,135.8,,0,,e8ddea9,stacked pair on release 1.2's views: 0 router violations; bus setup +1523.0 ps at SS and hold +135.8 ps at FF
@@ -227,3 +227,18 @@ dual_drc_seed8,signoff drc,,,,,0,,ce2badc,signoff --only drc --seed 8 on the der
 dual_drc_seed9,signoff drc,,,,,0,,ce2badc,signoff --only drc --seed 9 on the derivative's final layout (run dual2): PASS (53 windows)
 dual_drc_seed10,signoff drc,,,,,0,,ce2badc,signoff --only drc --seed 10 on the derivative's final layout (run dual2): PASS (53 windows)
 dual_drc_windows1,drc windows,,,,,,,ce2badc,make dual-drc-windows over the default draw of dual2 and seeds 1 to 10: 209 of 264 windows judged; 55 not; 10 of the 66 spare flops in unjudged windows; bad input fails
+clean11,signoff,10.3,0.0,13.3,0,0,10492,4c584ed,make signoff on a clean clone with an empty HOME on a new machine (3 h 24 min 5 s): SIGNOFF PASS for pdnp pdnp_llr_limit pdnp_power_recovery pdnp_speed_grade and pdnp_dual with records 17 of 17 and figures unchanged (dual: those of dual2); every own check and bad input on all five layouts; EQUIVALENT x5; grade's ring run and its mutant-93 bad input
+release10,signoff release,10.3,0.0,13.3,0,0,10492,4c584ed,signoff --release of pdnp_dual on the clean11 build (25 min 3 s): SIGNOFF PASS with 29 checks; 4 of 4 faults; release 1.4
+lock_dual,signoff lock,,,,,,,d6d8d49,signoff lock in the developers' checkout: LOCK PASS; 0 of 36 locked files missing or changed; no pending row off the locked list
+ci22,ci,,,,,,,d6d8d49,.ci/run on a clean clone of d6d8d49 with an empty HOME beside run clean11 on a new machine: 13 steps pass in 25 min 45 s (over the 20-minute aim with clean11's 8 threads on the 15 cores)
+dual_measure_whole,signoff power,,,,,,10492,d6d8d49,make dual-measure-whole on the clean11 build: 27.13 mW and leakage 1.37 mW at SS over the whole workload run with 1.1's limits (1.2: 27.22 mW and 1.41 mW); breakdown found every figure again
+dual_drc_seed11,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 11 on the derivative's final layout (run clean11): PASS (53 windows)
+dual_drc_seed12,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 12 on the derivative's final layout (run clean11): PASS (53 windows)
+dual_drc_seed13,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 13 on the derivative's final layout (run clean11): PASS (53 windows)
+dual_drc_seed14,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 14 on the derivative's final layout (run clean11): PASS (53 windows)
+dual_drc_seed15,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 15 on the derivative's final layout (run clean11): PASS (53 windows)
+dual_drc_seed16,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 16 on the derivative's final layout (run clean11): PASS (53 windows)
+dual_drc_seed17,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 17 on the derivative's final layout (run clean11): PASS (53 windows)
+dual_drc_seed18,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 18 on the derivative's final layout (run clean11): PASS (53 windows)
+dual_drc_seed19,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 19 on the derivative's final layout (run clean11): PASS (53 windows)
+dual_drc_seed20,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 20 on the derivative's final layout (run clean11): PASS (53 windows)
