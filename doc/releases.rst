@@ -702,7 +702,8 @@ Release 1.4 is signed off: ``make signoff`` from a clean clone of commit 4c584ed
 the grade with its ring run, built the derivative from synthesis to GDS, and gave SIGNOFF PASS for all five
 configurations, with every own check and bad input passing on each layout and each final netlist EQUIVALENT.
 ``signoff run signoff/pdnp_dual.toml --release`` on that build passed with 29 checks and 4 of 4 faults caught (run
-release10), and ``signoff lock`` passed in the developers' checkout. That commit is release 1.4.
+release10), and the same bars with the lock compared passed on that build from a clone beside the lock (run
+release10_lock, 30 checks). That commit is release 1.4.
 
 The derivative's own targets:
 

@@ -80,7 +80,9 @@ Run release10
 clone's tree clean at commit 4c584ed (25 min 3 s, 10.3 GiB peak resident, beside the DRC draws): SIGNOFF PASS with
 29 checks passed, every fault of the configuration planted and caught (4 of 4), ``record`` 17 of 17, goals 5 of 5;
 lock is not applicable in the clone, which has no lock beside it. In the developers' checkout ``signoff lock`` passed
-with none of the 36 locked files missing or changed and no pending row off the locked list (run lock_dual).
+with none of the 36 locked files missing or changed and no pending row off the locked list (run lock_dual), and the
+same release bars with the lock compared passed on the same build from a second clone of commit 4c584ed beside the
+lock (run release10_lock, ``--release -j 6``, 27 min 17 s): SIGNOFF PASS with 30 checks, lock 3 of 3, faults 4 of 4.
 
 Release 1.4 is commit 4c584ed.
 

@@ -242,3 +242,4 @@ dual_drc_seed17,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 17 on the d
 dual_drc_seed18,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 18 on the derivative's final layout (run clean11): PASS (53 windows)
 dual_drc_seed19,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 19 on the derivative's final layout (run clean11): PASS (53 windows)
 dual_drc_seed20,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 20 on the derivative's final layout (run clean11): PASS (53 windows)
+release10_lock,signoff release,10.3,0.0,13.3,0,0,10492,4c584ed,signoff --release of pdnp_dual on the clean11 build from a clone of 4c584ed beside the lock (27 min 17 s): SIGNOFF PASS with 30 checks; lock 3 of 3; 4 of 4 faults
