@@ -99,7 +99,14 @@ DRC draws on the derivative
 
 Seeds 11 to 20 of the DRC deck ran on the clean11 layout with ``make dual-drc-seeds DUAL_DRC_SEEDS="11 ... 20"``,
 two at a time with 3 jobs each, during clean11's last 35 minutes and after it (runs dual_drc_seed11 to 20): every
-draw passed with 0 violations (676 to 1,002 s each).
+draw passed with 0 violations (676 to 1,002 s each). Seeds 1 to 10, which had run on the same layout of run dual2 on
+the earlier machine, ran again on it after run release10, three at a time with 3 jobs each beside CI run ci23 and
+run release10_lock (runs dual_drc2_seed1 to 10, 691 to 767 s each), and passed with 0 violations.
+
+``make dual-drc-windows DUAL_DRC_SEEDS="1 ... 20"`` over the default draw of clean11 and seeds 1 to 20 (run
+dual_drc_windows2): 229 of the die's 264 windows of 9.99 by 9.25 um judged, 35 not: 25 in the four rows of the
+memories along the south edge, 6 along the north edge and 4 inside. Of the 66 islands' flops, 4 have their origin
+in an unjudged window.
 
 The derivative's power over the whole workload run
 --------------------------------------------------

@@ -156,6 +156,10 @@ What was not run
 - The derivative's power over the whole workload run.
 - The pair with an SoC clock tree: its parent drives clk_wr from one port buffer.
 
+Of these, the clean-checkout run and the release bars ran afterwards (runs clean11 and release10), as did the
+whole-workload power (run dual_measure_whole) and seeds 11 to 20, which leave 35 windows unjudged (run
+dual_drc_windows2); all are in ``runs/clean11.rst``.
+
 The grade's ring run
 --------------------
 

@@ -243,3 +243,14 @@ dual_drc_seed18,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 18 on the d
 dual_drc_seed19,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 19 on the derivative's final layout (run clean11): PASS (53 windows)
 dual_drc_seed20,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 20 on the derivative's final layout (run clean11): PASS (53 windows)
 release10_lock,signoff release,10.3,0.0,13.3,0,0,10492,4c584ed,signoff --release of pdnp_dual on the clean11 build from a clone of 4c584ed beside the lock (27 min 17 s): SIGNOFF PASS with 30 checks; lock 3 of 3; 4 of 4 faults
+dual_drc2_seed1,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 1 on the derivative's final layout (run clean11; the draw of dual_drc_seed1 again): PASS (53 windows)
+dual_drc2_seed2,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 2 on the derivative's final layout (run clean11; the draw of dual_drc_seed2 again): PASS (53 windows)
+dual_drc2_seed3,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 3 on the derivative's final layout (run clean11; the draw of dual_drc_seed3 again): PASS (53 windows)
+dual_drc2_seed4,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 4 on the derivative's final layout (run clean11; the draw of dual_drc_seed4 again): PASS (53 windows)
+dual_drc2_seed5,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 5 on the derivative's final layout (run clean11; the draw of dual_drc_seed5 again): PASS (53 windows)
+dual_drc2_seed6,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 6 on the derivative's final layout (run clean11; the draw of dual_drc_seed6 again): PASS (53 windows)
+dual_drc2_seed7,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 7 on the derivative's final layout (run clean11; the draw of dual_drc_seed7 again): PASS (53 windows)
+dual_drc2_seed8,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 8 on the derivative's final layout (run clean11; the draw of dual_drc_seed8 again): PASS (53 windows)
+dual_drc2_seed9,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 9 on the derivative's final layout (run clean11; the draw of dual_drc_seed9 again): PASS (53 windows)
+dual_drc2_seed10,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 10 on the derivative's final layout (run clean11; the draw of dual_drc_seed10 again): PASS (53 windows)
+dual_drc_windows2,drc windows,,,,,,,4c584ed,make dual-drc-windows over the default draw of clean11 and seeds 1 to 20: 229 of 264 windows judged; 35 not (25 in the memory rows along the south edge; 6 north; 4 inside); 4 of the 66 spare flops in unjudged windows
