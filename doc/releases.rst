@@ -747,7 +747,8 @@ of commit bc0b593 with an empty HOME, beside run clean9 (run ci17), in 17 min 7 
 6a13dc3 (run ci18), in 15 min 40 s on a clean clone of commit aaf4012 beside four DRC draws (run ci19), in 18 min
 44 s alone on a clean clone of commit c1350e7 (run ci20), and in 16 min 49 s on a clean clone of commit a450be5
 beside run clean10 (run ci21). On a new machine it took 25 min 45 s on a clean clone of commit d6d8d49 beside run
-clean11, over its aim because clean11's eight threads shared the 15 cores (run ci22).
+clean11, over its aim because clean11's eight threads shared the 15 cores (run ci22), and in 17 min 16 s on a clean
+clone of commit 53b8608 with an empty HOME, beside one DRC draw for its first minutes (run ci23).
 
 The grade's source checks (lock, design, bench, coverage and mutants of ``signoff/pdnp_speed_grade.toml``, ``make
 sg-ci-signoff``) moved from CI to ``make signoff``, whose whole sign-off of the grade contains them. With them CI

@@ -91,8 +91,9 @@ CI run ci22
 
 ``.ci/run`` on a clean clone of commit d6d8d49 (which adds ``make dual-measure-whole`` to 4c584ed and changes
 nothing that CI or ``make signoff`` runs) with an empty HOME, beside run clean11 on the same machine: 13 steps
-passed in 25 min 45 s, over the aim of 20 minutes because clean11's 8 threads shared the 15 cores with it; alone,
-CI took 17 to 19 minutes (runs ci18, ci20).
+passed in 25 min 45 s, over the aim of 20 minutes because clean11's 8 threads shared the 15 cores with it. After
+the release, ``.ci/run`` on a clean clone of commit 53b8608 with an empty HOME, beside one DRC draw of 3 jobs for its
+first minutes, passed all 13 steps in 17 min 16 s (run ci23, 3.0 GiB peak resident).
 
 DRC draws on the derivative
 ---------------------------

@@ -254,3 +254,4 @@ dual_drc2_seed8,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 8 on the de
 dual_drc2_seed9,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 9 on the derivative's final layout (run clean11; the draw of dual_drc_seed9 again): PASS (53 windows)
 dual_drc2_seed10,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 10 on the derivative's final layout (run clean11; the draw of dual_drc_seed10 again): PASS (53 windows)
 dual_drc_windows2,drc windows,,,,,,,4c584ed,make dual-drc-windows over the default draw of clean11 and seeds 1 to 20: 229 of 264 windows judged; 35 not (25 in the memory rows along the south edge; 6 north; 4 inside); 4 of the 66 spare flops in unjudged windows
+ci23,ci,,,,,,,53b8608,.ci/run on a clean clone of 53b8608 with an empty HOME (one DRC draw beside it for its first minutes): 13 steps pass in 17 min 16 s
