@@ -897,9 +897,9 @@ Release 1.4:
 - The sign-off's DRC deck judges 53 of the derivative's 264 windows in a run. The default draw and seeds 1 to 10
   passed on the layout of run dual2 and together judged 209 windows (run dual_drc_windows1, ``runs/dual1.rst``).
   After the release, seeds 1 to 20 passed on the clean11 layout and with its default draw judged 229 windows
-  (``make dual-drc-seeds dual-drc-windows``, run dual_drc_windows2, ``runs/clean11.rst``). The other 35, 25 of them in the
-  four rows of the memories along the south edge, 6 along the north edge and 4 inside, with 4 of the 66 islands'
-  flops, have not been judged by the deck.
+  (``make dual-drc-seeds dual-drc-windows``, run dual_drc_windows2, ``runs/clean11.rst``). The other 35, 25 of them
+  in the four rows of the memories along the south edge, 6 along the north edge and 4 inside, with 4 of the 66
+  islands' flops, have not been judged by the deck.
 - The derivative's faults plant four own checks' bad inputs on its layout (crossings, scan, reset, a loaded spare);
   the bad inputs of the spare-cell, pin-column, view, power-comparison and pair checks run in ``make signoff`` on
   its layout, and the rest of the own checks' bad inputs on release 1.0 only.

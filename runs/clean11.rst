@@ -2,11 +2,11 @@ Clean-checkout run clean11 and release run release10
 ====================================================
 
 ``make signoff THREADS=8`` ran once, without a stop, in a clean clone of commit 4c584ed with an empty HOME and an
-empty build folder of its own, on a new machine with no earlier results (``/usr/bin/time -v``: 3 h 24 min 5 s,
-12.2 GiB peak resident). CI run ci22 ran beside it on a second clone for 26 minutes, and the derivative's DRC draws of seeds 11
-to 20 ran two at a time with 3 jobs each for its last 35 minutes and after it. It rebuilt release 1.0 from RTL to
-GDS, the ECOs of 1.1 and 1.2, the speed grade from synthesis to GDS in its copy with the grade's bench and its ring
-run, and the derivative from synthesis to GDS in its copy, and ran the sign-off of all five configurations. Every
+empty build folder of its own, on a new machine with no earlier results (``/usr/bin/time -v``: 3 h 24 min 5 s, 12.2
+GiB peak resident). CI run ci22 ran beside it on a second clone for 26 minutes, and the derivative's DRC draws of
+seeds 11 to 20 ran two at a time with 3 jobs each for its last 35 minutes and after it. It rebuilt release 1.0 from
+RTL to GDS, the ECOs of 1.1 and 1.2, the speed grade from synthesis to GDS in its copy with the grade's bench and its
+ring run, and the derivative from synthesis to GDS in its copy, and ran the sign-off of all five configurations. Every
 step passed and make ended with status 0.
 
 .. list-table::
