@@ -118,7 +118,7 @@ Ports
      - 8
      - west
      - clk_ring
-     - forwarded ring byte
+     - forwarded ring byte, free while ``ring_out_valid`` is low
    * - ring_node_id
      - in
      - 4
@@ -197,7 +197,7 @@ Every other frame passes unchanged.
      - refused: not executed, because the resource was busy; the ring master may retry; a read carries zero data
    * - 0x03
      - error: not executed, because the address or value is invalid, the read path is in reset, or a reset interrupted
-       the request; a read carries zero data
+       the request; a read carries zero data. An error takes precedence over a refusal
 
 A read is requested once its address bytes have arrived and a write once its status byte has arrived, so a write in
 a frame that ends early is never made. The register
@@ -284,9 +284,9 @@ a read-only register, or an access to an address that is not listed, gives statu
      - undefined
      - half h of word a of coefficient memory m (0 or 1); refused while loader_busy
 
-A COEFMEM word is written as two halves. A write of the low half is held in the node's register file, and a write of
-the high half writes the whole word with the held low half. A read of either half reads the word. A COEF write takes
-effect at the next clk_half edge that starts a clk_qtr cycle.
+A COEFMEM word is written as two halves. A write of the low half is held in the node's register file, and a write of the
+high half writes the whole word with the held low half, which ``rst_sym_n`` clears to 0. A read of either half reads the
+word. A COEF write takes effect at the next clk_half edge that starts a clk_qtr cycle.
 
 Where requests meet
 -------------------
@@ -313,12 +313,15 @@ Where requests meet
    * - Clear command during a clear
      - refused
    * - A 64-bit coefficient memory word written as two ring halves
-     - written once, when the high half arrives, with the last low half written before it
+     - written once, when the high half arrives, with the held low half
    * - Ring request while the read path is in reset
      - error, answered by the node without a handshake
-   * - CTRL.stats_en cleared while records arrive
-     - records registered within two clk_qtr cycles of the write may or may not be counted; the order is free
-   * - MAP, LEVEL or COEF written while pairs are in the pipeline
+   * - CTRL.stats_en written while records arrive
+     - records registered before the clk_qtr edge at which the register file executes the write follow the old value,
+       and later ones the new value
+   * - MAP or LEVEL written while pairs are in the pipeline
+     - MAP and LEVEL are written only while no pair is in the pipeline
+   * - COEF written while pairs are in the pipeline
      - those pairs may use old or new values; the order is free
    * - LLR_LIMIT written while pairs are in the pipeline
      - each pair is limited by the old or the new value, the same one for both its LLRs. Every pair presented up to
@@ -329,8 +332,12 @@ Where requests meet
 Resets
 ------
 
-Each reset port is asynchronous at the pin and passes a two-flop synchronizer in its own domain. Every register of the
-block has a synchronous reset. No port accepts a transfer while the logic behind it is in reset.
+Each reset port is asynchronous at the pin and passes a two-flop synchronizer in its own domain. The registers without a
+reset are the data registers of the read path's pipelines other than the LLR output register (their valid flags are
+reset), the active coefficient copy, the synchronizers, the divider counter and the other registers of the clock and
+reset generator, the loader's counters and the registers of the ring handshake (the held request, the register file's
+copy of it, the acknowledge and the answer). Every other register has a synchronous reset. No port accepts a transfer
+while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -358,11 +365,12 @@ rst_sym_n
 Let ``P`` be the first clk_sym edge at which ``rst_sym_n`` is sampled low. At edge ``P + 2`` the reset begins: the
 divider counter is cleared, so that edge has phase 0. The divided clocks rise at it only if it was already one of their
 edges, so no divided cycle is cut short. From ``P + 3`` every clk_sym register of the read path is held in reset, and
-every clk_half and clk_qtr register from the first edge of its clock after ``P + 2``. ``llr_valid`` is low from edge ``P + 3``, and pairs sampled from ``P`` on never reach the LLR port. Let ``X`` be
-the first edge at which ``rst_sym_n`` is sampled high again. The reset ends at ``E0``, the first edge at or after
-``X + 2`` with divider phase 0, and the first pair that can be accepted is the one sampled at ``E0 + 1``. The minimum
-low time covers the synchronizer, two clk_qtr edges and the ring node's view of the reset. Statistics and coefficient
-memories keep their contents, except a word under update when the reset begins.
+every clk_half and clk_qtr register from the second edge of its clock at or after ``P + 2``. ``llr_valid`` is low from
+edge ``P + 3``, and pairs sampled from ``P`` on never reach the LLR port. Let ``X`` be the first edge at which
+``rst_sym_n`` is sampled high again. The reset ends at ``E0``, the first edge at or after ``X + 2`` with divider phase
+0, and the first pair that can be accepted is the one sampled at ``E0 + 1``. The minimum low time covers the
+synchronizer, two clk_qtr edges and the ring node's view of the reset. Statistics and coefficient memories keep their
+contents, and a record in flight when the reset begins may go uncounted.
 
 The divider counter has no reset of its own and starts at any value at power-up, which serves every phase equally. A
 four-state simulation must therefore sample ``rst_sym_n`` high at one clk_sym edge before the first reset, or the counter
@@ -381,14 +389,17 @@ rst_ring_n
 From the second clk_ring edge after ``rst_ring_n`` is sampled low, the forwarding line is empty and
 ``ring_out_valid`` is low, so a frame being forwarded is cut short and the next node discards it. The address and data
 held for the register file are not reset and change only when a new request is made, so a request that the register
-file has already seen is executed intact. After the reset the node waits for a low cycle on ``ring_in_valid`` before it
-starts a frame, and makes no request until the acknowledge of an earlier one has fallen.
+file has already seen is executed intact. With ``X`` the first clk_ring edge at which ``rst_ring_n`` is sampled high,
+the node samples and forwards ``ring_in_*`` from edge ``X + 2``, so a low cycle at ``X + 2`` lets a frame start at
+``X + 3``, and a first byte at ``X + 1`` or ``X + 2`` starts none. The node makes no request until the acknowledge of
+an earlier one has fallen.
 
 Read path reset seen from the ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While the read path is in reset the node answers a request with 0x03 and does not start the handshake. A request
-whose handshake is cut by a read-path reset is answered with 0x03 when its frame needs the answer. After the reset the
+that the register file executes before its own reset acts is answered with its status, because the acknowledge has no
+reset. One that it has not executed by then is answered with 0x03 when its frame needs the answer. After the reset the
 register file accepts no request until it has seen the request line low, so a request made before the reset is never
 executed afterwards.
 

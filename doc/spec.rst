@@ -203,8 +203,8 @@ a valid flag.
 
 Sample to LLR is therefore 22 cycles, within the budget of 28. The active coefficients reach a hypothesis unit through
 a select register per hypothesis that loads ``active[MAP[h]]`` at every edge. Pair ``a`` therefore uses the taps of the
-active copy as they stood after edge ``a+1``, the bias as after ``a+2``, and ``ivar`` and ``lv`` as after ``a+3``. A
-change of MAP or LEVEL while pairs are in the pipeline gives those pairs undefined LLRs.
+active copy as they stood after edge ``a+1``, the bias as after ``a+2``, and ``ivar`` and ``lv`` as after ``a+3``. MAP
+and LEVEL are written only while no pair is in the pipeline.
 
 Adaptation
 ----------
@@ -276,9 +276,10 @@ Statistics
 ----------
 
 Every tentative record registered at a clk_sym edge of divider phase ``j`` (0 to 3, see Clocks) goes to statistics
-memory ``j`` while CTRL.stats_en is set, so each memory takes at most one sample per clk_qtr cycle, and only the first
-sample of each pair is counted. The sample is ``y[2p]`` with ``nz = y[2p] - LEVEL[2*b[2p-1] + b[2p]]`` and the word
-address is the 6-bit pattern ``b[2p-5..2p]`` with the oldest bit as the most significant. A 64-bit word holds
+memory ``j`` if CTRL.stats_en is set just before the first clk_qtr edge after that edge, so each memory takes at most
+one sample per clk_qtr cycle, and only the first sample of each pair is counted. The sample is ``y[2p]`` with
+``nz = y[2p] - LEVEL[2*b[2p-1] + b[2p]]`` and the word address is the 6-bit pattern ``b[2p-5..2p]`` with the oldest bit
+as the most significant. A 64-bit word holds
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +299,7 @@ A word whose count has reached 16383 is left unchanged, so no field can overflow
 read-modify-write per clk_qtr cycle, and a sample that meets the previous sample's write to the same word takes the
 written value, so back-to-back samples of one pattern are both counted. The clear command writes zero to all 64 words
 of the four memories in 64 clk_qtr cycles. Records that arrive during the clear are not counted. Memory contents
-survive a reset, but a word under update when ``rst_sym_n`` falls can be lost.
+survive a reset, and a record in flight when the reset begins may go uncounted.
 
 Coefficient memories and loader
 -------------------------------
@@ -438,10 +439,10 @@ phase. The reset sequence is given in the interface specification.
      - port, west
      - ring node
 
-Every path among clk_sym, clk_half and clk_qtr is timed at its true edges, so a clk_sym to clk_half path gets one
-clk_sym period when it leaves between clk_half edges. clk_wr and clk_ring are asynchronous. The only crossing into or
-out of clk_ring is the request and acknowledge handshake of the ring node, with two-flop synchronizers and held data.
-clk_wr has no crossing.
+The function is specified at clk_sym periods from 0.908 to 1.0 ns. Every path among clk_sym, clk_half and clk_qtr is
+timed at its true edges, so a clk_sym to clk_half path gets one clk_sym period when it leaves between clk_half edges.
+clk_wr and clk_ring are asynchronous. The only crossing into or out of clk_ring is the request and acknowledge handshake
+of the ring node, with two-flop synchronizers and held data. clk_wr has no crossing.
 
 LLR limit (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -763,11 +764,11 @@ period (3.632 ns in the grade, 4 ns in release 1.2), the handshake takes these s
    * - the node is idle and accepts the next request
      - edge ``e + 8`` or ``e + 9``
 
-A request at ``e + 9`` or later is therefore always executed at any clk_qtr period up to 4 ns, and one at ``e + 8``
-is refused in part of the clk_qtr cycle. A request line that falls one edge late, after ``e + 5``, moves the next
-accepted request to ``e + 9`` or ``e + 10``. A request at ``e + 9`` is then refused when the first clk_qtr edge after
-``e + 5`` comes more than 10 ns - 2 Q after it. That window is 3 Q - 10 ns wide, 0.896 ns of the 3.632 ns cycle at
-0.908 ns and 2 ns of 4 ns at 1.0 ns.
+A request at ``e + 9`` is therefore always executed when 5 Q is shorter than two clk_ring periods, and one at ``e + 10``
+or later at any clk_qtr period up to 4 ns. One at ``e + 8`` is refused in part of the clk_qtr cycle. A request line that
+falls one edge late, after ``e + 5``, moves the next accepted request to ``e + 9`` or ``e + 10``. A request at ``e + 9``
+is then refused when the first clk_qtr edge after ``e + 5`` comes more than 10 ns - 2 Q after it. That window is
+3 Q - 10 ns wide, 0.896 ns of the 3.632 ns cycle at 0.908 ns and 2 ns of 4 ns at 1.0 ns.
 
 The phase sends nine pairs of a write and a read of LMS_STEP, the read's frame 6 idle cycles after the write's. With
 the write's header sampled at edge ``h``, the write's request comes at ``e = h + 8`` and the read's at ``h + 17``,
