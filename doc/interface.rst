@@ -200,9 +200,9 @@ Every other frame passes unchanged.
        the request; a read carries zero data. An error takes precedence over a refusal
 
 A read is requested once its address bytes have arrived and a write once its status byte has arrived, so a write in
-a frame that ends early is never made. The register
-file answers every request, done or refused, within four clk_qtr cycles, so the answer is always back before the frame
-needs it. A request that is reported refused or failed is never executed later, so a retry executes at most once.
+a frame that ends early is never made. The register file acknowledges a request with its answer at the fifth clk_qtr
+edge after it, so the answer is always back before the frame needs it. A request that is reported refused or failed is
+never executed later, so a retry executes at most once.
 
 A node starts a frame only at a valid byte that follows a cycle with ``ring_in_valid`` low, also after its reset. A
 frame that ends before its eighth byte is discarded and forwarded as received, and bytes that follow the eighth
@@ -315,7 +315,8 @@ Where requests meet
    * - A 64-bit coefficient memory word written as two ring halves
      - written once, when the high half arrives, with the held low half
    * - Ring request while the read path is in reset
-     - error, answered by the node without a handshake
+     - error, answered by the node without a handshake once the node has seen the reset (see Read path reset seen
+       from the ring)
    * - CTRL.stats_en written while records arrive
      - records registered before the clk_qtr edge at which the register file executes the write follow the old value,
        and later ones the new value
@@ -349,7 +350,8 @@ while the logic behind it is in reset.
    * - rst_sym_n
      - detector, bank, LMS, statistics unit, loader, register file with LLR_LIMIT, divider phase
      - 40 clk_sym cycles
-     - ring requests get status 0x03; the pass-through runs on
+     - ring requests get status 0x03 unless the register file executes them before its own reset acts; the
+       pass-through runs on
    * - rst_wr_n
      - the two pass-through stages
      - 4 clk_wr cycles
@@ -364,11 +366,11 @@ rst_sym_n
 
 Let ``P`` be the first clk_sym edge at which ``rst_sym_n`` is sampled low. At edge ``P + 2`` the reset begins: the
 divider counter is cleared, so that edge has phase 0. The divided clocks rise at it only if it was already one of their
-edges, so no divided cycle is cut short. From ``P + 3`` every clk_sym register of the read path is held in reset, and
-every clk_half and clk_qtr register from the second edge of its clock at or after ``P + 2``. ``llr_valid`` is low from
-edge ``P + 3``, and pairs sampled from ``P`` on never reach the LLR port. Let ``X`` be the first edge at which
-``rst_sym_n`` is sampled high again. The reset ends at ``E0``, the first edge at or after ``X + 2`` with divider phase
-0, and the first pair that can be accepted is the one sampled at ``E0 + 1``. The minimum low time covers the
+edges, so no divided cycle is cut short. From ``P + 3`` the clk_sym registers of the read path that have a reset are
+held in it, and the clk_half and clk_qtr ones from the second edge of their clock at or after ``P + 2``. ``llr_valid``
+is low from edge ``P + 3``, and pairs sampled from ``P`` on never reach the LLR port. Let ``X`` be the first edge at
+which ``rst_sym_n`` is sampled high again. The reset ends at ``E0``, the first edge at or after ``X + 2`` with divider
+phase 0, and the first pair that can be accepted is the one sampled at ``E0 + 1``. The minimum low time covers the
 synchronizer, two clk_qtr edges and the ring node's view of the reset. Statistics and coefficient memories keep their
 contents, and a record in flight when the reset begins may go uncounted.
 
@@ -397,11 +399,11 @@ an earlier one has fallen.
 Read path reset seen from the ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While the read path is in reset the node answers a request with 0x03 and does not start the handshake. A request
-that the register file executes before its own reset acts is answered with its status, because the acknowledge has no
-reset. One that it has not executed by then is answered with 0x03 when its frame needs the answer. After the reset the
-register file accepts no request until it has seen the request line low, so a request made before the reset is never
-executed afterwards.
+The node sees the read path's reset through a two-flop synchronizer on clk_ring. From then until the reset ends it
+answers a request with 0x03 and does not start the handshake. A request that it made earlier is answered with its
+status if the register file executes it before its own reset acts, because the acknowledge has no reset, and with
+0x03 when its frame needs the answer otherwise. After the reset the register file accepts no request until it has
+seen the request line low, so a request made before the reset is never executed afterwards.
 
 Scan
 ----

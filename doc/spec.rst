@@ -298,8 +298,9 @@ as the most significant. A 64-bit word holds
 A word whose count has reached 16383 is left unchanged, so no field can overflow. Each memory performs at most one
 read-modify-write per clk_qtr cycle, and a sample that meets the previous sample's write to the same word takes the
 written value, so back-to-back samples of one pattern are both counted. The clear command writes zero to all 64 words
-of the four memories in 64 clk_qtr cycles. Records that arrive during the clear are not counted. Memory contents
-survive a reset, and a record in flight when the reset begins may go uncounted.
+of the four memories in 64 clk_qtr cycles. A read path reset stops a clear, and the words that it has not reached are
+left uncleared. Records that arrive during the clear are not counted. Memory contents survive a reset, and a record in
+flight when the reset begins may go uncounted.
 
 Coefficient memories and loader
 -------------------------------
@@ -361,7 +362,9 @@ and before its answer. A request answered other than done accesses no memory.
 A COEFMEM write of a low half accesses no memory, because the register file holds the low half until the high half is
 written. A record read at the edge ``X`` of a clear command is not written back, since the clear writes word 0 at
 ``X + 1``, and a record in flight when a read path reset begins may be read without being written back. Neither record
-is counted. No memory is accessed while the read path is in reset or while ``scan_en`` is high.
+is counted. When a read path reset begins, the accesses above go on up to and including the clk_qtr edge at which the
+reset reaches the clk_qtr registers, the second clk_qtr edge at or after ``P + 2`` (``P`` as defined in the interface
+specification). No memory is accessed after that edge until the reset ends, or while ``scan_en`` is high.
 
 Coefficient memory clocks (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -743,7 +746,8 @@ free again, so that a request line held one clk_ring cycle too long shows at the
 
 The node makes a request at the clk_ring edge ``e`` after a write's status byte or a read's second address byte has
 entered its first stage. The request and the acknowledge each pass a two-flop synchronizer. With ``Q`` the clk_qtr
-period (3.632 ns in the grade, 4 ns in release 1.2), the handshake takes these steps.
+period (3.632 ns in the grade, 4 ns in release 1.2) and ``R`` the clk_ring period (10 ns), the handshake takes these
+steps.
 
 .. list-table::
    :header-rows: 1
@@ -753,22 +757,24 @@ period (3.632 ns in the grade, 4 ns in release 1.2), the handshake takes these s
    * - the acknowledge rises, at the fifth clk_qtr edge after ``e``
      - 4 Q to 5 Q after ``e`` (14.5 to 18.2 ns at 0.908 ns)
    * - the node samples the acknowledge
-     - edge ``e + 2``
+     - edge ``e + 2`` when the acknowledge rises less than 2 R after ``e``, as it always does when 5 Q is shorter
+       than 2 R. Otherwise it is ``e + 3``, and every later edge in this table comes
+       one edge later
    * - the request falls and the answer enters the frame's slot
      - edge ``e + 4``
    * - the acknowledge falls, at the third clk_qtr edge after ``e + 4``
      - 2 Q to 3 Q after ``e + 4`` (7.3 to 10.9 ns at 0.908 ns)
    * - the node samples the acknowledge low
-     - edge ``e + 5``, or ``e + 6`` when the first clk_qtr edge after ``e + 4`` comes more than 10 ns - 2 Q after
-       it (2.736 ns at 0.908 ns)
+     - edge ``e + 5``, or ``e + 6`` when the first clk_qtr edge after ``e + 4`` comes more than R - 2 Q after it
+       (2.736 ns at 0.908 ns)
    * - the node is idle and accepts the next request
      - edge ``e + 8`` or ``e + 9``
 
-A request at ``e + 9`` is therefore always executed when 5 Q is shorter than two clk_ring periods, and one at ``e + 10``
+A request at ``e + 9`` is therefore always executed when 5 Q is shorter than 2 R, and one at ``e + 10``
 or later at any clk_qtr period up to 4 ns. One at ``e + 8`` is refused in part of the clk_qtr cycle. A request line that
 falls one edge late, after ``e + 5``, moves the next accepted request to ``e + 9`` or ``e + 10``. A request at ``e + 9``
-is then refused when the first clk_qtr edge after ``e + 5`` comes more than 10 ns - 2 Q after it. That window is
-3 Q - 10 ns wide, 0.896 ns of the 3.632 ns cycle at 0.908 ns and 2 ns of 4 ns at 1.0 ns.
+is then refused when the first clk_qtr edge after ``e + 5`` comes more than R - 2 Q after it. That window is
+3 Q - R wide, 0.896 ns of the 3.632 ns cycle at 0.908 ns and 2 ns of 4 ns at 1.0 ns.
 
 The phase sends nine pairs of a write and a read of LMS_STEP, the read's frame 6 idle cycles after the write's. With
 the write's header sampled at edge ``h``, the write's request comes at ``e = h + 8`` and the read's at ``h + 17``,
