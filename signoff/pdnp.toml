@@ -109,13 +109,13 @@ reason = "request and acknowledge of the ring handshake, and the read-path reset
 scheme = "qualified"
 from = ["u_ring.request_write", "u_ring.request_address", "u_ring.request_data"]
 to = ["u_regs.write_q", "u_regs.address_q", "u_regs.data_q"]
-reason = "request fields are held from before the request rises until the acknowledge falls, and the register file loads them only on the synchronized request"
+reason = "the ring node loads the request fields at the clk_ring edge that raises the request and keeps them until its next request, which waits for the acknowledge to fall; the register file takes them only after the request has passed its two-flop synchronizer, and the 2 ns bound on clk_ring to clk_qtr paths in the functional constraints has them settled by then"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.answer_status", "u_regs.answer_data"]
 to = ["u_ring.slot_status_q", "u_ring.slot_data_q"]
-reason = "the answer is held from before the acknowledge rises until the request falls, and the ring node loads it only on the synchronized acknowledge"
+reason = "the register file loads the answer at or before the clk_qtr edge that raises the acknowledge and keeps it until its next request; the ring node takes it one clk_ring edge after the acknowledge has passed its two-flop synchronizer, and the 2 ns bound on clk_qtr to clk_ring paths in the functional constraints has it settled by then"
 
 # the project's own checks, each on its bad input from tests/cases/checks
 [[fault]]
