@@ -186,3 +186,5 @@ include eco/power_recovery/power.mk
 include flow/derivative.mk
 include speed_grade/grade.mk
 include dual/dual.mk
+# absent from the derivative levels' copies, which do not build the repair
+-include repair/repair.mk

@@ -85,16 +85,18 @@ Second review
      - The three newest bits of a state agree on every path merging into it, so the last bits before a gap or a sector
        end keep the initial reliability and leave at full scale even when wrong.
      - high
-     - At release each LLR is also limited by the metric difference between the best state and the best state whose
-       survivor holds the opposite bit.
-     - bench runs gaps, lowsnr and lowivar against the model, where the end term decides on about 850 bits each;
-       model self-checks of the end term
+     - At release each LLR is also limited by a term for every other end state: its metric difference to the best
+       state where its survivor holds the opposite bit, and that difference plus its reliability of the bit where its
+       survivor agrees, which covers the disagreeing paths that lost an add-compare-select step into it (release 1.5;
+       releases 1.0 to 1.4 take the survivors' term alone).
+     - model self-check against a brute-force max-log value on short bursts after gaps (``test_end_term_max_log``);
+       bench runs gaps (with the case bursts), lowsnr and lowivar against the model
    * - S2
      - A statistics read during accumulation waited in the register file, so the stop command that would end it was
        refused for good, and a request reported busy executed later and again on retry.
      - high
-     - The register file answers every request within four clk_qtr cycles, done or refused, and never executes a
-       refused request later.
+     - The register file acknowledges every request at the fifth clk_qtr edge after it, done or refused, and never
+       executes a refused request later.
      - bench run ring (statistics read during accumulation, retry)
    * - S3
      - Two copies of the block on one ring answered the same node number.

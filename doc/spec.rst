@@ -141,14 +141,20 @@ For each bit of the pair at position ``q``, with ``best = best(t)``:
 .. code-block:: text
 
    hard = S[best][q]
-   end  = min over s with S[s][q] != hard of min(((pm[s] - pm[best]) mod 2^14) >> 3, 31), or 31 if there is none
-   mag  = min(R[best][q], end)
+   d_s  = min(((pm[s] - pm[best]) mod 2^14) >> 3, 31)
+   e_s  = d_s                                           if S[s][q] != hard
+   e_s  = min(d_s + R[s][q], 31)                        if S[s][q] = hard
+   mag  = min over all 8 states of e_s
    m    = min(mag, LIMIT)                               from release 1.1
    llr  = +m if hard = 1, -m if hard = 0                6-bit two's complement
 
-The end term takes the competing end states into account. Without it, the newest bits of a pair that leaves before its
-window has filled would keep the initial reliability of 31, because the paths that merge into one state agree in its
-three newest bits. A positive LLR favours a 1.
+A path that disagrees with the hard decision either is the survivor of the state it ends in, or lost an
+add-compare-select step into a state whose survivor agrees and is held in that state's reliability. ``e_s`` covers
+both, and since ``d_best = 0``, ``e_best = R[best][q]``. Without the other states' terms, the newest bits of a pair
+that leaves before its window has filled would keep the initial reliability of 31, because the paths that merge into
+one state agree in its three newest bits. Each metric difference is rounded down to LLR units before the terms are
+added, so ``mag`` is never above the max-log value and can fall below it by the rounding of its terms, one or two
+units in the cases run. A positive LLR favours a 1.
 
 ``LIMIT`` is the register LLR_LIMIT (0 to 31, reset 31) as it stands just before edge ``a+21``, at which the pair
 enters the output register, so both bits of a pair take the same value. Release 1.0 has no limit, which equals a limit
@@ -197,7 +203,7 @@ a valid flag.
    * - a+19
      - the release snapshot of the pair sampled at ``a``
    * - a+20
-     - hard decisions, reliabilities and end terms at the release depth
+     - hard decisions and magnitudes at the release depth
    * - a+21
      - output register, with the magnitude limited by LLR_LIMIT; the LLRs are sampled by the decoder at ``a+22``
 
@@ -230,7 +236,8 @@ Stage 1, from ``H`` to ``H+2``. For both samples of the record, with the shadow 
 ``P2 >>> 8``, ``B >>> 8`` and ``V >> 8``. The first sample is ``y[2p]`` with hypothesis ``b[2p-3..2p]``, the second
 ``y[2p+1]`` with ``b[2p-2..2p+1]``.
 
-Stage 2, from ``H+2`` to ``H+4``. Increments, with the step shifts of LMS_STEP:
+Stage 2, from ``H+2`` to ``H+4``. Increments, with the step shifts of LMS_STEP as it stands just before ``H+4``, all
+three from the same value:
 
 .. code-block:: text
 
@@ -245,8 +252,8 @@ added into one write.
 
 Stage 3, at edge ``H+6``. Each enabled field of each written condition becomes the shadow value as it stood after
 ``H+4`` plus its increment, saturated to ``[-32768, 32767]`` for ``P1``, ``P2`` and ``B`` and to ``[256, 65535]`` for
-``V``. CTRL enables the taps, the bias and ``V`` separately. A loader or ring write to the same field at the same edge
-wins, and the LMS increment of that field is lost.
+``V``. CTRL enables the taps, the bias and ``V`` separately, as it stands just before ``H+6``. A loader or ring write to
+the same field at the same edge wins, and the LMS increment of that field is lost.
 
 ``V`` settles where ``m`` averages 8, which is ``ivar = 1024 / sigma^2``. The error of stage 1 uses a shadow that
 lacks the last two updates, which is the usual delayed LMS.

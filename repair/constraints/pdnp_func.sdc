@@ -1,0 +1,1 @@
+../../constraints/pdnp_func.sdc
