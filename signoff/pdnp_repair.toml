@@ -73,7 +73,7 @@ input_ns = [0.0, 0.9]
 [[timing.port]]
 name = "wr_out*"
 modes = ["shift"]
-output_ns = [0.0, 1.1]
+output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "ring_in_*"
