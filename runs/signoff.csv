@@ -59,6 +59,21 @@ pdnp_power_recovery,setup_slack_ns,0.010229
 pdnp_power_recovery,synth_cells,74942
 pdnp_power_recovery,timed_endpoints,26710
 pdnp_power_recovery,wire_length_um,487668
+pdnp_repair,bench_llr_bits_per_cycle,2
+pdnp_repair,bench_sample_to_llr_cycles,22
+pdnp_repair,cell_area_um2,10381.3
+pdnp_repair,core_area_um2,23239.1
+pdnp_repair,die_area_um2,23908
+pdnp_repair,excepted_endpoints,764
+pdnp_repair,exceptions,15
+pdnp_repair,hold_slack_ns,0.013956
+pdnp_repair,max_delays_ns,8.5
+pdnp_repair,period_ns,1
+pdnp_repair,power_mw,39.2939
+pdnp_repair,setup_slack_ns,0.010789
+pdnp_repair,synth_cells,74833
+pdnp_repair,timed_endpoints,27022
+pdnp_repair,wire_length_um,461822
 pdnp_speed_grade,bench_llr_bits_per_cycle,2
 pdnp_speed_grade,bench_sample_to_llr_cycles,22
 pdnp_speed_grade,cell_area_um2,10736.2
