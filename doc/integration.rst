@@ -580,3 +580,55 @@ The layout carries 66 islands of spare cells (``doc/spec.rst``, Spare cells), na
 register within 18.8 um of one. Their inputs are tied within the island, their outputs are unloaded and their flops
 are clocked by nothing and on no chain. A metal-only ECO can rewire them, and an ECO that needs a new clock gate, a
 threshold or drive change or a moved cell needs the base layers.
+
+Release 1.5: the repair
+-----------------------
+
+``pdnp_repair`` is the block of release 1.2 with three faults of its RTL repaired (``doc/releases.rst``, Release
+1.5): a ring request is answered with its true status when short frames share the forwarding line, every record of
+the LMS engine takes one value of LMS_STEP, and no LLR leaves above its max-log value. The ports, registers, reset
+values, latency of 22 cycles, throughput and ID (version 2) are those of 1.2, and at the LLR port only magnitudes that
+the old end term gave too high change. It is laid out again from synthesis in 1.2's die with every signal pin at its
+1.2 site, so it takes 1.2's place in the SoC with the same LEF pins, outline and M9 supply straps; every other file of
+the hand-off folder is new and must replace 1.2's. The figures are those of run repair1 (``runs/repair1.rst``), the
+final database ``build/repair/build/flow/11_final`` and the reports that ``make repair-handoff`` wrote from it into
+``build/repair/build/flow/handoff``, with the same files as the block's hand-off folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.5
+   * - Die and signal pins
+     - 176.040 x 135.810 um (23,908 um2), 377 pins
+     - the same die, and the same 377 pins on the same layers, shapes and sites (``make repair-check-pin-sites``)
+   * - Supply
+     - M9 straps at 10.8 um, M5 at 2.16 um, M6 at 5.4 um
+     - the same grid
+   * - Power at SS over the streaming window
+     - 39.33 mW, leakage 1.28 mW
+     - 39.29 mW, leakage 1.32 mW (goals 40.0 and 1.35 mW)
+   * - Samples in, setup and hold at SS (budget 450 ps)
+     - +301.2 ps, +69.1 ps
+     - +293.5 ps, +82.2 ps
+   * - LLRs out, setup and hold at SS (budget 500 ps)
+     - +291.8 ps, +82.8 ps
+     - +306.1 ps, +86.9 ps
+   * - Pass-through in and out, setup at SS
+     - +862.9 ps, +693.5 ps
+     - +851.4 ps, +698.4 ps
+   * - Pass-through in and out, hold at FF
+     - +14.9 ps, +63.8 ps
+     - +13.9 ps, +63.2 ps
+
+The timing views hold the same 2,158 arcs at each corner as 1.2's, none related to another clock
+(``make repair-view-changes``, ``build/repair/view_changes.txt``), but the layout is new and the arcs move: at SS the
+wr_in setup and hold checks by -49 to +101 ps and -93 to +42 ps, the wr_out clock-to-output arcs by -38 to +19 ps, the
+ring and scan arcs by up to about 60 ps, and the sample and LLR arcs by up to 37 ps. A parent that timed release 1.2
+times release 1.5 again with the new views, above all the pass-through's hold at FF, where the wr_in checks move by
+-45 to +24 ps.
+
+The static drop of the block is 0.49% (3.1 mV) at SS at the window's power in the sign-off, and 0.21% (VDD) and 0.22%
+(VSS) at FF with the workload's activity and 2.88% vectorless in the own check, of the 3% per rail that it shares
+with the SoC's grid (section Supply and IR drop). At the window's 39.29 mW the block draws 62.4 mA at 0.63 V.

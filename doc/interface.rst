@@ -206,8 +206,9 @@ never executed later, so a retry executes at most once.
 
 A node starts a frame only at a valid byte that follows a cycle with ``ring_in_valid`` low, also after its reset. A
 frame that ends before its eighth byte is discarded and forwarded as received, and bytes that follow the eighth
-without a low cycle are forwarded unchanged and start no frame. A request that arrives while the
-previous request's handshake has not yet completed is refused.
+without a low cycle are forwarded unchanged and start no frame. Frames of any length from 1 to 8 bytes, one low cycle
+apart, may share the forwarding line, and each status byte still tells whether its request was executed. A request
+that arrives while the previous request's handshake has not yet completed is refused.
 
 Registers
 ---------

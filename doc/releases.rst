@@ -4,9 +4,10 @@ Idstein-PDNP releases
 Every release of ``pdnp`` is a level with a sign-off configuration of its own in ``signoff/``, and ``make signoff``
 rebuilds each of them from a clean checkout. Release 1.0 is the block laid out from RTL to GDS. Releases 1.1 and 1.2
 are ECOs on the routed database of the release before, release 1.3 lays the function of 1.2 out again from synthesis
-with clk_sym at 0.908 ns, and release 1.3.1 signs that layout off with a bench of its own. The RTL is frozen from
-commit 5627fd9. The patches of the later releases are applied to copies under ``build/``, so rtl/, tb/, model/ and
-constraints/ still build release 1.0.
+with clk_sym at 0.908 ns, and release 1.3.1 signs that layout off with a bench of its own. Release 1.4 implements the
+function of 1.2 again in a 2:1 outline, and release 1.5 repairs three faults of the RTL of 1.2 and lays it out again
+in 1.2's die and pin sites. The files in rtl/ are frozen from commit 5627fd9. The patches of the later releases are
+applied to copies under ``build/``, so rtl/, tb/, model/ and constraints/ still build release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +47,11 @@ constraints/ still build release 1.0.
      - 4c584ed
      - signed off
      - clean11, release10
+   * - 1.5
+     - ``pdnp_repair``
+     - df390ee
+     - signed off
+     - repair1, clean12, release11
 
 Each table below names the run that made each of its figures. Run clean11 rebuilt releases 1.0 to 1.4 and found
 the figures of each equal to those of its record and of the runs before (``runs/clean11.rst``), as run clean9 had
@@ -729,12 +735,145 @@ The derivative's own targets:
      - after the release: the DRC deck's draws of DUAL_DRC_SEEDS and the windows that they judged, and the power
        over the whole workload run with 1.1's limits, which set no window; none is part of ``make signoff``
 
+Release 1.5: the repair of release 1.2
+--------------------------------------
+
+.. image:: layout_repair.png
+   :alt: routed pdnp_repair block with the registers of each unit coloured and the six memories along the south edge
+
+Release 1.5 is the level ``pdnp_repair``: the function of release 1.2 with three faults of its RTL repaired, laid out
+again from synthesis at 1.0 GHz in release 1.2's die, core and pin sites, so that it replaces 1.2 in place. The
+faults, each seen at the ports, and their repairs (``eco/repair/rtl.patch``, ``runs/repair1.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in releases 1.2, 1.3.1 and 1.4
+     - Repair
+   * - A short frame, which an upstream node's ring reset makes, could let a third frame take the answer slot of an
+       earlier frame, so an executed request was answered 0x03 and a read could come back 0x03 with zero data.
+     - Four answer slots, handed out in turn at request events, each held until its frame's last tagged byte has
+       left the forwarding line, for every frame length from 1 to 8 bytes.
+   * - An LMS_STEP write while records stream could give a record a dV shift of neither the old nor the new value.
+     - Every record takes all three shifts as LMS_STEP stands just before its edge H + 4.
+   * - Bits at release depths 1 to 3 could leave with a magnitude above their max-log value, by up to 27.
+     - The end term includes the paths held in the reliability of end states whose survivor agrees with the hard
+       decision (``doc/spec.rst``, Release). The magnitude is never above the max-log value; the rounding of its
+       terms to LLR units can leave it one or two units below.
+
+The level is built in its own copy (``repair/repair.mk`` over ``flow/derivative.mk``) from the sources of release 1.2
+with the repair's two patches. ``eco/repair/bench.patch`` corrects the model, adds its max-log self-check, the cases
+``bursts`` and ``stepwrite`` and the ring run's short-frame tests, and regenerates every case through the generator;
+on the RTL of 1.2 the patched bench fails in six of its twelve runs, and on the repaired RTL every run passes. The
+floorplan takes the die, the core and every signal pin's site from ``repair/flow/pin_sites.tcl``, written from 1.2's
+final database by ``make repair-pin-sites``, and the rest of the flow is the block's with the derivative's clock tree
+for the gated memories and its threshold recovery (``repair/flow``). The locked limits
+(``signoff/pdnp_repair.limits.toml``) are those of release 1.2. The ECO scripts of releases 1.1 and 1.2 are not used
+by this layout; they run in ``make signoff``, which rebuilds those releases.
+
+The figures are those of run repair1, the whole sign-off at commit efa22db of the layout that the developers' build
+made from the sources of commit b1d0f00 (``runs/repair1.rst``), with the own checks on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Run repair1
+   * - Setup slack at SS, both modes
+     - 0 ps or more
+     - +10.8 ps (func), +451.0 ps (shift)
+   * - Hold slack at FF
+     - 0 ps or more
+     - +14.0 ps
+   * - Insertion delay at SS, clk_qtr (own check)
+     - 420 ps
+     - 242.4 ps
+   * - Skew within each domain at SS (own check)
+     - 80 ps
+     - 32.1 ps (clk_qtr)
+   * - Crossing pairs, SS and FF (own check)
+     - 80 ps
+     - 7.2 ps, 9.0 ps
+   * - Static drop, sign-off at SS over the window
+     - 3%
+     - 0.49% (3.1 mV)
+   * - Static drop at FF, own check, workload and vectorless
+     - 3%
+     - 0.21% (VDD), 0.22% (VSS); 2.46% and 2.88% vectorless
+   * - Power and leakage at SS over the window, 5,270 to 9,270 ns
+     - 40.0 mW, 1.35 mW
+     - 39.29 mW, 1.32 mW (1.2: 39.33 mW, 1.28 mW)
+   * - SLVT share of cells
+     - 35%
+     - 4.8%
+   * - Outline, starting utilization, die
+     - 1.3:1, 24,000 um2
+     - 1.301 at 52.50%, 176.040 x 135.810 um, 23,908 um2, the die of 1.2
+   * - Signal pins (own check, ``make repair-check-pin-sites``)
+     - at the sites of 1.2
+     - all 377 on the same layer, shape and location as in 1.2's final DEF
+   * - Latency, loop, throughput
+     - 28 cycles, 14 cycles, 2 bits a cycle
+     - 22, 11, 2.000
+   * - Final netlist against the repaired RTL
+     - equal
+     - EQUIVALENT (``make repair-equiv-final``)
+   * - Timing views against 1.2's, arc by arc
+     - no arc lost, added or related to another clock
+     - 2,158 arcs at each corner, none lost, added or re-related (``make repair-view-changes``)
+   * - Bench, gate-level runs, coverage, mutants
+     - every run passes; 90%; 26 of 30 and 14 of 20 caught
+     - 12 of 12 runs, 24 of 24 gate-level runs; 100% of lines and branches; 100% and 100%
+   * - Sign-off
+     - SIGNOFF PASS
+     - PASS, 30 checks, 4 of 4 faults caught
+
+The threshold recovery raised 7,299 SLVT cells to LVT and 10,159 LVT cells to RVT at its margin of 5 ps, against
+which the flow's extracted slack read at most 0.7 ps above the sign-off's over the 50 endpoints nearest the limit
+(``make repair-recover-margin``). The unrepaired RTL of 1.2 through the same flow drew 38.97 mW and 1.27 mW of
+leakage (run repair_base), so the repair costs 0.33 mW and 0.06 mW of leakage over the window.
+
+Release 1.5 is commit df390ee. Run repair1 signed its layout off on the developers' build with ``--record`` (SIGNOFF
+PASS, 29 checks). Run clean12, ``make pr-gds`` and ``make signoff-repair`` from a clean clone of df390ee with an
+empty HOME, rebuilt releases 1.0 to 1.2 and the repair from synthesis and gave SIGNOFF PASS with 30 checks, the
+record among them, and every own check passed, the view comparison once 1.2's hand-off, which that target did not
+build then, was made (``runs/clean12.rst``). The release bars passed with the lock compared (run release11, 30
+checks, 4 of 4 faults). A whole ``make signoff`` of commit df390ee, which would rebuild all six levels in about four
+and a half hours, has not been run.
+
+The speed grade (release 1.3.1) and the derivative (release 1.4) implement the RTL of release 1.2 and carry all three
+faults; neither is rebuilt with the repair.
+
+The repair's own targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Builds or checks
+   * - ``make repair-place``, ``make repair-gds``, ``make repair-handoff``
+     - its flow in the copy through placement or to GDS, and its hand-off folder
+   * - ``make signoff-repair``
+     - the above, ``make repair-ci``, the whole sign-off and every own check below with its bad input; ``make
+       signoff`` runs it after the derivative
+   * - ``make repair-ci``, ``make repair-ci-signoff``, ``make repair-ci-model``
+     - the flow through placement with the constraint audit, early sign-off and the proof of the placed netlist;
+       the source checks of the sign-off and the model's self-checks, which CI runs
+   * - ``make repair-checks``, ``make repair-check-pin-sites``
+     - the project's own checks inside the copy, and the pins against 1.2's sites, with ``-fail`` on its bad input
+   * - ``make repair-view-changes``, ``make repair-power-compare``, ``make repair-recover-margin``
+     - the views and the window's power against 1.2's, and the recovery margin against the sign-off
+   * - ``make repair-pin-sites``
+     - the die, core and pin sites of 1.2 written into ``repair/flow/pin_sites.tcl`` from its final database
+
 Continuous integration
 ----------------------
 
 The test command is ``make ci``, which CI runs through ``.ci/run``. It runs the model's self-checks on the sources and
-on the patched copies of releases 1.1 and 1.2, the sign-off command's lock, design, bench, coverage and mutant checks
-of release 1.2 (``signoff/pdnp_power_recovery.toml`` on the copy that ``make pr-copy`` builds), the flow through
+on the patched copies of releases 1.1, 1.2, the grade and 1.5, the sign-off command's lock, design, bench, coverage and
+mutant checks of release 1.5 (``signoff/pdnp_repair.toml`` on the copy that ``make repair-copy`` builds; up to
+commit 23dbbbb those of release 1.2, ``make ci-pr``, which now run in 1.2's whole sign-off), the flow through
 detailed placement, an audit of that database's constraints, macros and supplies in both modes, the floorplan and scan
 check with its bad-input cases, early sign-off on the placed DEF, and the equivalence proof of the placed netlist
 against the RTL. For the speed grade (``make sg-ci``) it runs the grade's flow through placement in its copy, the
@@ -748,7 +887,8 @@ of commit bc0b593 with an empty HOME, beside run clean9 (run ci17), in 17 min 7 
 44 s alone on a clean clone of commit c1350e7 (run ci20), and in 16 min 49 s on a clean clone of commit a450be5
 beside run clean10 (run ci21). On a new machine it took 25 min 45 s on a clean clone of commit d6d8d49 beside run
 clean11, over its aim because clean11's eight threads shared the 15 cores (run ci22), and in 17 min 16 s on a clean
-clone of commit 53b8608 with an empty HOME, beside one DRC draw for its first minutes (run ci23).
+clone of commit 53b8608 with an empty HOME, beside one DRC draw for its first minutes (run ci23). With the checks of
+release 1.5 in place of those of 1.2 and the repair's model self-checks, 14 steps, CI14
 
 The grade's source checks (lock, design, bench, coverage and mutants of ``signoff/pdnp_speed_grade.toml``, ``make
 sg-ci-signoff``) moved from CI to ``make signoff``, whose whole sign-off of the grade contains them. With them CI
@@ -906,6 +1046,35 @@ Release 1.4:
 - The recovery margin of 5 ps rests on the flow's extracted slack reading at most 1.7 ps above the sign-off's on this
   layout (``make dual-recover-margin``, run dual2); on another layout the difference is measured again, not assumed.
 
+Release 1.5:
+
+- The speed grade and the derivative implement the RTL of release 1.2 and carry the three faults that 1.5 repairs.
+- Each term of the end term is rounded down to LLR units before the sum, so a magnitude can be one or two units below
+  its max-log value: 283 of the 3,600 bits of the case lowsnr and 224 of lowivar are. 47 bits of those two cases
+  had the max-log value under the old term and are one unit below it now, so the claim that the corrected term
+  changes an LLR only where it was above the max-log value does not hold. Exact max-log values would need fraction
+  bits in the distances and reliabilities.
+- The model's max-log self-check is exact on its three streams, which have no bit of that kind; the case bursts,
+  from a searched seed, has four bits above max-log under the old term, and most of the new term's coverage comes
+  from the regenerated cases lowsnr and lowivar.
+- The case stepwrite shows the LMS fault in the V field of one condition and 41 LLR words. A write from mu_ivar 3 to
+  4 (a shift of 7 under the fault) and CTRL written while records stream are not in the bench; the model takes CTRL
+  as constant over a stream. The case places its write by the ring's timing, so a change of the ring's request edge
+  would make it fail without saying why.
+- A ring read cut after three bytes whose handshake a read-path reset cuts holds the node's handshake until its slot
+  comes round, so up to four later requests are answered 0x02 or 0x03 and not executed. No test covers this.
+- The ring run's scoreboard keeps out of its strict checks whether a read cut after exactly three bytes makes a
+  request, whether a refused request keeps the node busy and whether a cut read was executed; it allows a refusal
+  within 8 clk_ring edges of an earlier request, which rests on the bench's clock phases.
+- The sign-off's DRC deck judges 51 of the 252 windows in a run. The default draw (run repair1) and seeds 1 to 4
+  (runs repair_drc_seed1 to 4, ``signoff run signoff/pdnp_repair.toml --only drc --seed N``) passed on the layout
+  and together judged 164 windows (``speed_grade/drc_windows.py`` over the five draws); the other 88 have not been
+  judged by the deck on this layout.
+- The repair's faults plant four own checks' bad inputs on its layout (crossings, scan, reset, pin sites); the bad
+  inputs of the view and power comparisons run in ``make signoff-repair``, the rest on release 1.0 only.
+- The recovery margin of 5 ps rests on the flow's extracted slack reading at most 0.7 ps above the sign-off's on this
+  layout (``make repair-recover-margin``).
+
 The design has a single level, so flat timing across a hierarchy does not arise; the derivative's pair is timed with
-the copies' views and the channel's wires. For releases 1.0 to 1.2, 1.3.1 and 1.4 no limit is believed to misstate
-the requirements; for release 1.3 see above (answered in 1.3.1 by the grade's bench).
+the copies' views and the channel's wires. For releases 1.0 to 1.2, 1.3.1, 1.4 and 1.5 no limit is believed to
+misstate the requirements; for release 1.3 see above (answered in 1.3.1 by the grade's bench).

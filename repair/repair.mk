@@ -25,7 +25,9 @@ repair-pin-sites: $(PR_FLOW)/20_pr_final.odb
 # the repaired level's flow, its hand-off and its checks, as the block's own targets do them
 .PHONY: signoff-repair repair-ci repair-ci-signoff repair-ci-model repair-breakdown
 REPAIR_RUN := build/signoff/pdnp_repair
-signoff-repair: pr-gds repair-gds repair-handoff repair-final_picture repair-path_classes
+# The pin check and the view comparison read release 1.2's final DEF and hand-off views, and the power comparison
+# its sign-off run, which make signoff runs before this.
+signoff-repair: pr-gds pr-handoff repair-gds repair-handoff repair-final_picture repair-path_classes
 	$(MAKE) --no-print-directory repair-ci
 	signoff run signoff/pdnp_repair.toml -j $(THREADS) --out $(REPAIR_RUN)
 	$(MAKE) --no-print-directory repair-checks

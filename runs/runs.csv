@@ -255,3 +255,18 @@ dual_drc2_seed9,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 9 on the de
 dual_drc2_seed10,signoff drc,,,,,0,,4c584ed,signoff --only drc --seed 10 on the derivative's final layout (run clean11; the draw of dual_drc_seed10 again): PASS (53 windows)
 dual_drc_windows2,drc windows,,,,,,,4c584ed,make dual-drc-windows over the default draw of clean11 and seeds 1 to 20: 229 of 264 windows judged; 35 not (25 in the memory rows along the south edge; 6 north; 4 inside); 4 of the 66 spare flops in unjudged windows
 ci23,ci,,,,,,,53b8608,.ci/run on a clean clone of 53b8608 with an empty HOME (one DRC draw beside it for its first minutes): 13 steps pass in 17 min 16 s
+repair_base,signoff slack electrical power,11.2,0.0,14.1,,,,b1d0f00,release 1.2 RTL through the repair's flow (REPAIR_PATCHES set to 1.2's on the command line) in 1.2's die and pin sites; 52.53% start utilization; 38.97 mW and 1.27 mW leakage over the window
+repair_r1,signoff slack electrical power,10.8,0.0,14.0,,,,b1d0f00,"repaired RTL (74,839 cells from synthesis), the same flow; recovery 7,299 SLVT to LVT and 10,159 LVT to RVT; 39.29 mW and 1.32 mW leakage"
+repair_margin1,recover margin,,,,,,,b1d0f00,eco/power_recovery/margin.tcl on the repair_r1 layout against repair_r1's sign-off timing: the flow reads at most 0.7 ps above the sign-off over 50 endpoints
+ci_repair,signoff source checks,,,,,,,b1d0f00,"make repair-ci-signoff: lock, design, bench 17 of 17, coverage, mutants PASS"
+repair_early,signoff early,,,,,,,efa22db,"signoff --early on the repair's placed DEF: first FAIL on sdc (wr_out shift budget 1.1 ns taken from the derivative), then PARTIAL with 5 passed at 1.0 ns"
+repair1_norecord,signoff,10.8,0.0,14.0,,0,23908,efa22db,"whole sign-off of pdnp_repair: 29 passed, record failed (no row in runs/signoff.csv yet)"
+repair1,signoff,10.8,0.0,14.0,,0,23908,efa22db,"whole sign-off with --record: SIGNOFF PASS, 29 checks, faults 4 of 4; 39.29 mW and 1.32 mW leakage over the window; record written"
+repair_checks1,own checks,,,,,,,efa22db,"repair-checks, pin sites, view changes, equiv-final, breakdown, power compare, recovery margin on the repair1 layout, each with its bad input: all pass; insertion 242.4 ps, skew 32.1 ps, crossings 7.2/9.0 ps, vectorless drop 2.88%"
+clean12,signoff,10.8,0.0,14.0,,0,23908,df390ee,"clean clone of df390ee, empty HOME: make pr-gds and make signoff-repair THREADS=8 (1 h 1 min, 8.1 GiB): SIGNOFF PASS 30 checks, record 17 of 17; stopped at the view comparison for want of 1.2's hand-off, continued in the clone (make pr-handoff and the remaining steps): all pass"
+release11,signoff release,,,,,,,efa22db,"signoff run signoff/pdnp_repair.toml --release on the developers' build beside the lock: SIGNOFF PASS, 30 checks, lock 3 of 3, faults 4 of 4"
+repair_drc_seed1,signoff drc,,,,,0,,efa22db,"signoff --only drc --seed 1 on the repair's final layout: PASS (51 windows, 1004 s)"
+repair_drc_seed2,signoff drc,,,,,0,,efa22db,"signoff --only drc --seed 2 on the repair's final layout: PASS (51 windows, 1154 s)"
+repair_drc_seed3,signoff drc,,,,,0,,efa22db,"signoff --only drc --seed 3 on the repair's final layout: PASS (51 windows, 957 s)"
+repair_drc_seed4,signoff drc,,,,,0,,efa22db,"signoff --only drc --seed 4 on the repair's final layout: PASS (51 windows, 797 s)"
+repair_drc_windows1,drc windows,,,,,,,efa22db,"speed_grade/drc_windows.py over the default draw of repair1 and seeds 1 to 4: 164 of 252 windows judged, 88 not"
