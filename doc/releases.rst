@@ -888,7 +888,8 @@ of commit bc0b593 with an empty HOME, beside run clean9 (run ci17), in 17 min 7 
 beside run clean10 (run ci21). On a new machine it took 25 min 45 s on a clean clone of commit d6d8d49 beside run
 clean11, over its aim because clean11's eight threads shared the 15 cores (run ci22), and in 17 min 16 s on a clean
 clone of commit 53b8608 with an empty HOME, beside one DRC draw for its first minutes (run ci23). With the checks of
-release 1.5 in place of those of 1.2 and the repair's model self-checks, 14 steps, CI14
+release 1.5 in place of those of 1.2 and the repair's model self-checks, CI passed all 14 steps in 17 min 51 s alone
+on a clean clone of commit d92c8ea with an empty HOME (run ci24).
 
 The grade's source checks (lock, design, bench, coverage and mutants of ``signoff/pdnp_speed_grade.toml``, ``make
 sg-ci-signoff``) moved from CI to ``make signoff``, whose whole sign-off of the grade contains them. With them CI
