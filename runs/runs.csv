@@ -270,3 +270,4 @@ repair_drc_seed2,signoff drc,,,,,0,,efa22db,"signoff --only drc --seed 2 on the 
 repair_drc_seed3,signoff drc,,,,,0,,efa22db,"signoff --only drc --seed 3 on the repair's final layout: PASS (51 windows, 957 s)"
 repair_drc_seed4,signoff drc,,,,,0,,efa22db,"signoff --only drc --seed 4 on the repair's final layout: PASS (51 windows, 797 s)"
 repair_drc_windows1,drc windows,,,,,,,efa22db,"speed_grade/drc_windows.py over the default draw of repair1 and seeds 1 to 4: 164 of 252 windows judged, 88 not"
+ci24,ci,,,,,,,d92c8ea,".ci/run on a clean clone of d92c8ea with an empty HOME, alone: 14 steps pass in 17 min 51 s (repair model self-checks and source checks in place of 1.2's)"
