@@ -587,12 +587,13 @@ Release 1.5: the repair
 ``pdnp_repair`` is the block of release 1.2 with three faults of its RTL repaired (``doc/releases.rst``, Release
 1.5): a ring request is answered with its true status when short frames share the forwarding line, every record of
 the LMS engine takes one value of LMS_STEP, and no LLR leaves above its max-log value. The ports, registers, reset
-values, latency of 22 cycles, throughput and ID (version 2) are those of 1.2, and at the LLR port only magnitudes that
-the old end term gave too high change. It is laid out again from synthesis in 1.2's die with every signal pin at its
-1.2 site, so it takes 1.2's place in the SoC with the same LEF pins, outline and M9 supply straps; every other file of
-the hand-off folder is new and must replace 1.2's. The figures are those of run repair1 (``runs/repair1.rst``), the
-final database ``build/repair/build/flow/11_final`` and the reports that ``make repair-handoff`` wrote from it into
-``build/repair/build/flow/handoff``, with the same files as the block's hand-off folder.
+values, latency of 22 cycles, throughput and ID (version 2) are those of 1.2, and the LLR magnitudes follow the end
+term of the specification (``doc/spec.rst``, Release). It is laid out again from synthesis in 1.2's die with every
+signal pin at its 1.2 site, so it takes 1.2's place in the SoC with the same LEF pins, outline and M9 supply straps;
+every other file of the hand-off folder is new and must replace 1.2's. The figures are those of run repair1
+(``runs/repair1.rst``), the final database ``build/repair/build/flow/11_final`` and the reports that
+``make repair-handoff`` wrote from it into ``build/repair/build/flow/handoff``, with the same files as the block's
+hand-off folder.
 
 .. list-table::
    :header-rows: 1

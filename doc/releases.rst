@@ -1052,9 +1052,9 @@ Release 1.5:
 - The speed grade and the derivative implement the RTL of release 1.2 and carry the three faults that 1.5 repairs.
 - Each term of the end term is rounded down to LLR units before the sum, so a magnitude can be one or two units below
   its max-log value: 283 of the 3,600 bits of the case lowsnr and 224 of lowivar are. 47 bits of those two cases
-  had the max-log value under the old term and are one unit below it now, so the claim that the corrected term
-  changes an LLR only where it was above the max-log value does not hold. Exact max-log values would need fraction
-  bits in the distances and reliabilities.
+  had the max-log value under the old term and are one unit below it now, so the corrected term also lowers some
+  magnitudes that release 1.2 gave at their max-log value. Exact max-log values would need fraction bits in the
+  distances and reliabilities.
 - The model's max-log self-check is exact on its three streams, which have no bit of that kind; the case bursts,
   from a searched seed, has four bits above max-log under the old term, and most of the new term's coverage comes
   from the regenerated cases lowsnr and lowivar.
