@@ -186,5 +186,6 @@ include eco/power_recovery/power.mk
 include flow/derivative.mk
 include speed_grade/grade.mk
 include dual/dual.mk
-# absent from the derivative levels' copies, which do not build the repair
+# absent from the derivative levels' copies, which do not build the repair or release 1.6
 -include repair/repair.mk
+-include ring_reset/ring_reset.mk

@@ -4,11 +4,11 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-signoff ci-audit ci-audit-cases ci-early ci-layout ci-eco ci-eco-model ci-pr-model ci-pr
 
-# The source checks of releases 1.0, 1.1 and 1.2 (ci-signoff, ci-eco, ci-pr) run only in make signoff, inside
-# the whole sign-off run of each release. Their sources are frozen, and with them CI would take about 27 minutes.
-# CI checks the sources of the repair, which carry those of 1.2.
-CI_STEPS = ci-model ci-eco-model ci-pr-model ci-sg-model repair-ci-model sg-bench-ci repair-ci-signoff place ci-audit \
-    ci-audit-cases ci-layout ci-early equiv sg-ci
+# The source checks of releases 1.0 to 1.2 and 1.5 (ci-signoff, ci-eco, ci-pr, repair-ci-signoff) run only in make
+# signoff, inside the whole sign-off run of each release. Their sources are frozen, and with them CI would take
+# about 27 minutes. CI checks the sources of release 1.6, which carry those of 1.5 and 1.2.
+CI_STEPS = ci-model ci-eco-model ci-pr-model ci-sg-model ring-reset-ci-model sg-bench-ci ring-reset-ci-signoff place \
+    ci-audit ci-audit-cases ci-layout ci-early equiv sg-ci
 
 ci:
 	@passed=0; failed=0; \
@@ -76,6 +76,7 @@ signoff: gds handoff final_picture path_classes
 	$(MAKE) --no-print-directory signoff-speed-grade
 	$(MAKE) --no-print-directory signoff-dual
 	$(MAKE) --no-print-directory signoff-repair
+	$(MAKE) --no-print-directory signoff-ring-reset
 
 # release 1.1, the ECO on the routed 1.0 database
 .PHONY: signoff-llr-limit

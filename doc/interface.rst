@@ -404,7 +404,9 @@ The node sees the read path's reset through a two-flop synchronizer on clk_ring.
 answers a request with 0x03 and does not start the handshake. A request that it made earlier is answered with its
 status if the register file executes it before its own reset acts, because the acknowledge has no reset, and with
 0x03 when its frame needs the answer otherwise. After the reset the register file accepts no request until it has
-seen the request line low, so a request made before the reset is never executed afterwards.
+seen the request line low, so a request made before the reset is never executed afterwards. A handshake that the
+reset cuts ends, at the latest, when the node sees the reset end, and a request from the third clk_ring edge after
+that is accepted.
 
 Scan
 ----

@@ -74,6 +74,21 @@ pdnp_repair,setup_slack_ns,0.010789
 pdnp_repair,synth_cells,74833
 pdnp_repair,timed_endpoints,27022
 pdnp_repair,wire_length_um,461822
+pdnp_ring_reset,bench_llr_bits_per_cycle,2
+pdnp_ring_reset,bench_sample_to_llr_cycles,22
+pdnp_ring_reset,cell_area_um2,10414.5
+pdnp_ring_reset,core_area_um2,23239.1
+pdnp_ring_reset,die_area_um2,23908
+pdnp_ring_reset,excepted_endpoints,764
+pdnp_ring_reset,exceptions,15
+pdnp_ring_reset,hold_slack_ns,0.013801
+pdnp_ring_reset,max_delays_ns,8.5
+pdnp_ring_reset,period_ns,1
+pdnp_ring_reset,power_mw,39.4378
+pdnp_ring_reset,setup_slack_ns,0.011052
+pdnp_ring_reset,synth_cells,74900
+pdnp_ring_reset,timed_endpoints,27026
+pdnp_ring_reset,wire_length_um,466997
 pdnp_speed_grade,bench_llr_bits_per_cycle,2
 pdnp_speed_grade,bench_sample_to_llr_cycles,22
 pdnp_speed_grade,cell_area_um2,10736.2
