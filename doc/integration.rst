@@ -633,3 +633,55 @@ times release 1.5 again with the new views, above all the pass-through's hold at
 The static drop of the block is 0.49% (3.1 mV) at SS at the window's power in the sign-off, and 0.21% (VDD) and 0.22%
 (VSS) at FF with the workload's activity and 2.88% vectorless in the own check, of the 3% per rail that it shares
 with the SoC's grid (section Supply and IR drop). At the window's 39.29 mW the block draws 62.4 mA at 0.63 V.
+
+Release 1.6: the ring node after a read path reset
+--------------------------------------------------
+
+``pdnp_ring_reset`` is the block of release 1.5 with the ring node's handshake mended (``doc/releases.rst``, Release
+1.6): a request whose handshake a read path reset cuts no longer holds the node busy after the reset, and a request from
+the third clk_ring edge after the node sees the reset end is executed (``doc/interface.rst``, Read path reset seen from
+the ring). The ports, registers, reset values, latency of 22 cycles, throughput, LLRs and ID (version 2) are those of
+1.5. It is laid out again from synthesis in the die of 1.2 and 1.5 with every signal pin at its 1.5 site, so it takes
+1.5's place with the same LEF pins, outline and M9 supply straps; every other file of the hand-off folder is new and
+must replace 1.5's. The figures are those of run ring_reset2 (``runs/ring_reset1.rst``), the final database
+``build/ring_reset/build/flow/11_final`` and the reports that ``make ring-reset-handoff`` wrote from it into
+``build/ring_reset/build/flow/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - Die and signal pins
+     - 176.040 x 135.810 um (23,908 um2), 377 pins
+     - the same die, and the same 377 pins on the same layers, shapes and sites (``make ring-reset-check-pin-sites``)
+   * - Supply
+     - M9 straps at 10.8 um, M5 at 2.16 um, M6 at 5.4 um
+     - the same grid
+   * - Power at SS over the streaming window
+     - 39.29 mW, leakage 1.32 mW
+     - 39.44 mW, leakage 1.31 mW (goals 40.0 and 1.35 mW)
+   * - Samples in, setup and hold at SS (budget 450 ps)
+     - +293.5 ps, +82.2 ps
+     - +281.7 ps, +82.7 ps
+   * - LLRs out, setup and hold at SS (budget 500 ps)
+     - +306.1 ps, +86.9 ps
+     - +301.0 ps, +90.2 ps
+   * - Pass-through in and out, setup at SS
+     - +851.4 ps, +698.4 ps
+     - +854.0 ps, +700.1 ps
+   * - Pass-through in and out, hold at FF
+     - +13.9 ps, +63.2 ps
+     - +14.4 ps, +64.4 ps
+
+The timing views hold the same 2,158 arcs at each corner as 1.5's, none related to another clock
+(``make ring-reset-view-changes``, ``build/ring_reset/view_changes.txt``), but the layout is new and the arcs move: at
+SS the wr_in setup and hold checks by -53 to +54 ps and -49 to +47 ps, the wr_out clock-to-output arcs by -27 to +36
+ps, the ring arcs by up to 83 ps, the scan outputs' clock-to-output arcs by -41 to +158 ps, and the sample and LLR
+arcs by up to 28 ps. A parent that timed release 1.5 times release 1.6 again with the new views, above all
+the pass-through's hold at FF, where the wr_in checks move by -27 to +24 ps.
+
+The static drop of the block is 0.49% (3.1 mV) at SS at the window's power in the sign-off, and 0.21% (VDD) and 0.20%
+(VSS) at FF with the workload's activity and 2.52% vectorless in the own check, of the 3% per rail that it shares
+with the SoC's grid (section Supply and IR drop). At the window's 39.44 mW the block draws 62.6 mA at 0.63 V.

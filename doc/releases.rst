@@ -2,12 +2,14 @@ Idstein-PDNP releases
 =====================
 
 Every release of ``pdnp`` is a level with a sign-off configuration of its own in ``signoff/``, and ``make signoff``
-rebuilds each of them from a clean checkout. Release 1.0 is the block laid out from RTL to GDS. Releases 1.1 and 1.2
-are ECOs on the routed database of the release before, release 1.3 lays the function of 1.2 out again from synthesis
-with clk_sym at 0.908 ns, and release 1.3.1 signs that layout off with a bench of its own. Release 1.4 implements the
-function of 1.2 again in a 2:1 outline, and release 1.5 repairs three faults of the RTL of 1.2 and lays it out again
-in 1.2's die and pin sites. The files in rtl/ are frozen from commit 5627fd9. The patches of the later releases are
-applied to copies under ``build/``, so rtl/, tb/, model/ and constraints/ still build release 1.0.
+rebuilds each of them from a clean checkout. Release 1.0 is the block laid out from RTL to GDS. Releases 1.1 and 1.2 are
+ECOs on the routed database of the release before, release 1.3 lays the function of 1.2 out again from synthesis with
+clk_sym at 0.908 ns, and release 1.3.1 signs that layout off with a bench of its own. Release 1.4 implements the
+function of 1.2 again in a 2:1 outline, and release 1.5 repairs three faults of the RTL of 1.2 and lays it out again in
+1.2's die and pin sites. Release 1.6 mends the ring node's handshake after a read path reset over the function of 1.5
+and lays it out again with the flow of 1.5 in the same die and pin sites. The files in rtl/ are frozen from commit
+5627fd9. The patches of the later releases are applied to copies under ``build/``, so rtl/, tb/, model/ and constraints/
+still build release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +54,11 @@ applied to copies under ``build/``, so rtl/, tb/, model/ and constraints/ still 
      - df390ee
      - signed off
      - repair1, clean12, release11
+   * - 1.6
+     - ``pdnp_ring_reset``
+     - a68f850
+     - signed off
+     - ring_reset2, clean13, release13
 
 Each table below names the run that made each of its figures. Run clean11 rebuilt releases 1.0 to 1.4 and found
 the figures of each equal to those of its record and of the runs before (``runs/clean11.rst``), as run clean9 had
@@ -867,29 +874,159 @@ The repair's own targets:
    * - ``make repair-pin-sites``
      - the die, core and pin sites of 1.2 written into ``repair/flow/pin_sites.tcl`` from its final database
 
+Release 1.6: the ring node's handshake after a read path reset
+--------------------------------------------------------------
+
+.. image:: layout_ring_reset.png
+   :alt: routed pdnp_ring_reset block with the registers of each unit coloured and the six memories along the south edge
+
+Release 1.6 is the level ``pdnp_ring_reset``: the function of release 1.5 with one fault of its ring node mended,
+laid out again from synthesis at 1.0 GHz with the flow of 1.5 in the same die, core and pin sites, so that it
+replaces 1.5, and 1.2, in place (``eco/ring_reset/rtl.patch``, ``runs/ring_reset1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in releases 1.2 to 1.5
+     - Mend
+   * - A read path reset within the handshake of a ring request whose frame has no byte for the answer, such as a
+       read cut after its address bytes, held the node's handshake, because the register file acknowledges no
+       request after its reset until it has seen the request line low. The next four requests (two in 1.2, 1.3.1
+       and 1.4) were answered 0x02 and not executed.
+     - The node gives a waiting handshake up when it sees the reset end, marks the request 0x03 if no answer came,
+       and accepts a request from the third clk_ring edge after that (``doc/interface.rst``, Read path reset seen
+       from the ring).
+
+The level is built in its own copy (``ring_reset/ring_reset.mk`` over ``flow/derivative.mk``) from the sources of
+release 1.5 with two more patches. ``eco/ring_reset/bench.patch`` ends run ``test=resets`` with a sweep of the reset
+over the handshakes of 3-byte reads and of frames of 4 to 8 bytes, and of 8-byte frames and 3-byte reads under resets
+that outlast the frame, each followed by a read that must be executed at its first try; on the RTL of 1.5 that run fails
+at the first round, and on the mended RTL every run passes. The floorplan, clock tree, recovery and final stage are
+those of ``repair/flow``, the pin sites those of ``repair/flow/pin_sites.tcl``, and the locked limits those of release
+1.5 (``signoff/pdnp_repair.limits.toml``). The ECO scripts of releases 1.1 and 1.2 are not used by this layout; they run
+in ``make signoff``, which rebuilds those releases, and at commits 69e62ef and 9af82fd.
+
+The figures are those of run ring_reset2, the whole sign-off of the layout that the developers' build made from the
+sources of commit a68f850 (``runs/ring_reset1.rst``), with the own checks on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Run ring_reset2
+   * - Setup slack at SS, both modes
+     - 0 ps or more
+     - +11.1 ps (func), +451.7 ps (shift)
+   * - Hold slack at FF
+     - 0 ps or more
+     - +13.8 ps
+   * - Insertion delay at SS, clk_qtr (own check)
+     - 420 ps
+     - 242.6 ps
+   * - Skew within each domain at SS (own check)
+     - 80 ps
+     - 28.0 ps (clk_qtr)
+   * - Crossing pairs, SS and FF (own check)
+     - 80 ps
+     - 13.5 ps, 17.7 ps
+   * - Static drop, sign-off at SS over the window
+     - 3%
+     - 0.49% (3.1 mV)
+   * - Static drop at FF, own check, workload and vectorless
+     - 3%
+     - 0.21% (VDD), 0.20% (VSS); 2.42% and 2.52% vectorless
+   * - Power and leakage at SS over the window, 5,270 to 9,270 ns
+     - 40.0 mW, 1.35 mW
+     - 39.44 mW, 1.31 mW (1.5: 39.29 mW, 1.32 mW)
+   * - SLVT share of cells
+     - 35%
+     - 4.6%
+   * - Outline, starting utilization, die
+     - 1.3:1, 24,000 um2
+     - 1.301 at 52.55%, 176.040 x 135.810 um, 23,908 um2, the die of 1.2 and 1.5
+   * - Signal pins (own check, ``make ring-reset-check-pin-sites``)
+     - at the sites of 1.5
+     - all 377 on the same layer, shape and location as in 1.5's final DEF
+   * - Latency, loop, throughput
+     - 28 cycles, 14 cycles, 2 bits a cycle
+     - 22, 11, 2.000
+   * - Final netlist against the mended RTL
+     - equal
+     - EQUIVALENT (``make ring-reset-equiv-final``)
+   * - Timing views against 1.5's, arc by arc
+     - no arc lost, added or related to another clock
+     - 2,158 arcs at each corner, none lost, added or re-related (``make ring-reset-view-changes``)
+   * - Bench, gate-level runs, coverage, mutants
+     - every run passes; 90%; 26 of 30 and 14 of 20 caught
+     - 12 of 12 runs, 24 of 24 gate-level runs; 100% of lines and branches; 100% and 100%
+   * - Sign-off
+     - SIGNOFF PASS
+     - PASS, 30 checks, 4 of 4 faults caught
+
+The threshold recovery raised 8,612 SLVT cells to LVT and 10,064 LVT cells to RVT at its margin of 5 ps, against
+which the flow's extracted slack read at most 0.6 ps above the sign-off's over the 50 endpoints nearest the limit
+(``make ring-reset-recover-margin``). Against release 1.5 on this machine (``make ring-reset-power-compare``,
+``build/ring_reset/measure/power_compare.txt``) the block draws 0.14 mW more over the window, in the logic outside the
+units and the soft-output unit (0.04 mW each) and in 200 more RVT cells. The ring node itself draws the same, with
+one register more, and leakage is 0.011 mW lower.
+
+Release 1.6 is commit a68f850. Its first whole run wrote the level's record (run ring_reset_record), run ring_reset1
+signed off the first bench patch, and run ring_reset2 the final one, with every line and branch of the RTL covered. The
+release bars passed with the lock compared (run release13, 30 checks, 4 of 4 faults). Run clean13 rebuilt releases
+1.0 to 1.2 and 1.5 from a clean clone of 0124945 with an empty HOME and then, in the same clone advanced to a68f850,
+built and signed off release 1.6 with ``make signoff-ring-reset`` (``runs/ring_reset1.rst``); its final DEF is the
+same file as the developers' build's. A whole ``make signoff`` of the commit, which would rebuild all seven levels,
+has not been run.
+
+The speed grade (release 1.3.1) and the derivative (release 1.4) implement the RTL of release 1.2, are not rebuilt
+with the mend, and carry this fault as well as the three that 1.5 repairs.
+
+The level's own targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Builds or checks
+   * - ``make ring-reset-place``, ``make ring-reset-gds``, ``make ring-reset-handoff``
+     - its flow in the copy through placement or to GDS, and its hand-off folder
+   * - ``make signoff-ring-reset``
+     - the above, ``make ring-reset-ci``, the whole sign-off and every own check below with its bad input; ``make
+       signoff`` runs it after the repair
+   * - ``make ring-reset-ci``, ``make ring-reset-ci-signoff``, ``make ring-reset-ci-model``
+     - the flow through placement with the constraint audit, early sign-off and the proof of the placed netlist;
+       the source checks of the sign-off and the model's self-checks, which CI runs
+   * - ``make ring-reset-checks``, ``make ring-reset-check-pin-sites``
+     - the project's own checks inside the copy, and the pins against 1.5's sites, with ``-fail`` on its bad input
+   * - ``make ring-reset-view-changes``, ``make ring-reset-power-compare``, ``make ring-reset-recover-margin``
+     - the views and the window's power against 1.5's, and the recovery margin against the sign-off
+   * - ``make doc/layout_ring_reset.png``
+     - the picture above, drawn by KLayout from the level's final DEF
+
 Continuous integration
 ----------------------
 
 The test command is ``make ci``, which CI runs through ``.ci/run``. It runs the model's self-checks on the sources and
-on the patched copies of releases 1.1, 1.2, the grade and 1.5, the sign-off command's lock, design, bench, coverage and
-mutant checks of release 1.5 (``signoff/pdnp_repair.toml`` on the copy that ``make repair-copy`` builds; up to
-commit 23dbbbb those of release 1.2, ``make ci-pr``, which now run in 1.2's whole sign-off), the flow through
-detailed placement, an audit of that database's constraints, macros and supplies in both modes, the floorplan and scan
-check with its bad-input cases, early sign-off on the placed DEF, and the equivalence proof of the placed netlist
-against the RTL. For the speed grade (``make sg-ci``) it runs the grade's flow through placement in its copy, the
-constraint audit in both modes with its bad case, early sign-off on the grade's placed DEF and the proof of its placed
-netlist against the grade's RTL. Since release 1.3.1 it also runs the model's self-checks in the grade's copy (``make
-ci-sg-model``, which regenerates every case and compares it with the cases that the grade's bench patch brings) and
-the grade's run ``test=limit`` at 0.908 ns on its RTL with the patched bench, with the locked in-flight case failing
-on the guard (``make sg-bench-ci``, a few seconds). With them CI passed all 13 steps in 17 min 44 s on a clean clone
-of commit bc0b593 with an empty HOME, beside run clean9 (run ci17), in 17 min 7 s alone on a clean clone of commit
-6a13dc3 (run ci18), in 15 min 40 s on a clean clone of commit aaf4012 beside four DRC draws (run ci19), in 18 min
-44 s alone on a clean clone of commit c1350e7 (run ci20), and in 16 min 49 s on a clean clone of commit a450be5
-beside run clean10 (run ci21). On a new machine it took 25 min 45 s on a clean clone of commit d6d8d49 beside run
-clean11, over its aim because clean11's eight threads shared the 15 cores (run ci22), and in 17 min 16 s on a clean
-clone of commit 53b8608 with an empty HOME, beside one DRC draw for its first minutes (run ci23). With the checks of
-release 1.5 in place of those of 1.2 and the repair's model self-checks, CI passed all 14 steps in 17 min 51 s alone
-on a clean clone of commit d92c8ea with an empty HOME (run ci24).
+on the patched copies of releases 1.1, 1.2, the grade and 1.6, the sign-off command's lock, design, bench, coverage and
+mutant checks of release 1.6 (``signoff/pdnp_ring_reset.toml`` on the copy that ``make ring-reset-copy`` builds; up to
+commit 23dbbbb those of release 1.2, ``make ci-pr``, and up to commit 50b65e0 those of release 1.5, ``make
+repair-ci-signoff``, which now run in the whole sign-off of each), the flow through detailed placement, an audit of that
+database's constraints, macros and supplies in both modes, the floorplan and scan check with its bad-input cases, early
+sign-off on the placed DEF, and the equivalence proof of the placed netlist against the RTL. For the speed grade (``make
+sg-ci``) it runs the grade's flow through placement in its copy, the constraint audit in both modes with its bad case,
+early sign-off on the grade's placed DEF and the proof of its placed netlist against the grade's RTL. Since release
+1.3.1 it also runs the model's self-checks in the grade's copy (``make ci-sg-model``, which regenerates every case and
+compares it with the cases that the grade's bench patch brings) and the grade's run ``test=limit`` at 0.908 ns on its
+RTL with the patched bench, with the locked in-flight case failing on the guard (``make sg-bench-ci``, a few seconds).
+With them CI passed all 13 steps in 17 min 44 s on a clean clone of commit bc0b593 with an empty HOME, beside run clean9
+(run ci17), in 17 min 7 s alone on a clean clone of commit 6a13dc3 (run ci18), in 15 min 40 s on a clean clone of commit
+aaf4012 beside four DRC draws (run ci19), in 18 min 44 s alone on a clean clone of commit c1350e7 (run ci20), and in 16
+min 49 s on a clean clone of commit a450be5 beside run clean10 (run ci21). On a new machine it took 25 min 45 s on a
+clean clone of commit d6d8d49 beside run clean11, over its aim because clean11's eight threads shared the 15 cores (run
+ci22), and in 17 min 16 s on a clean clone of commit 53b8608 with an empty HOME, beside one DRC draw for its first
+minutes (run ci23). With the checks of release 1.5 in place of those of 1.2 and the repair's model self-checks, CI
+passed all 14 steps in 17 min 51 s alone on a clean clone of commit d92c8ea with an empty HOME (run ci24).
 
 The grade's source checks (lock, design, bench, coverage and mutants of ``signoff/pdnp_speed_grade.toml``, ``make
 sg-ci-signoff``) moved from CI to ``make signoff``, whose whole sign-off of the grade contains them. With them CI
@@ -1062,8 +1199,6 @@ Release 1.5:
   4 (a shift of 7 under the fault) and CTRL written while records stream are not in the bench; the model takes CTRL
   as constant over a stream. The case places its write by the ring's timing, so a change of the ring's request edge
   would make it fail without saying why.
-- A ring read cut after three bytes whose handshake a read-path reset cuts holds the node's handshake until its slot
-  comes round, so up to four later requests are answered 0x02 or 0x03 and not executed. No test covers this.
 - The ring run's scoreboard keeps out of its strict checks whether a read cut after exactly three bytes makes a
   request, whether a refused request keeps the node busy and whether a cut read was executed; it allows a refusal
   within 8 clk_ring edges of an earlier request, which rests on the bench's clock phases.
@@ -1076,6 +1211,31 @@ Release 1.5:
 - The recovery margin of 5 ps rests on the flow's extracted slack reading at most 0.7 ps above the sign-off's on this
   layout (``make repair-recover-margin``).
 
+Release 1.6:
+
+- The speed grade and the derivative implement the RTL of release 1.2 and carry the fault that 1.6 mends as well as
+  the three that 1.5 repairs. The end term and the case stepwrite are those of 1.5, with the same open items.
+- The bench's reads after a cut handshake come 10 to 13 clk_ring edges after the reset ends. That a request from the
+  third edge after the node sees the reset end is executed rests on a probe of the node alone, outside the bench, so
+  a mend that ended the handshake a few edges later would also pass. The bench's clocks keep a fixed relation, so
+  the reset moves against the request in whole clk_sym cycles only.
+- In the short-reset rounds the bench takes it from its timing that the node made the cut frame's request; a probe
+  outside the bench saw the request made in every round, and the acknowledge in exactly those counted as executed.
+- The long-reset rounds reach the node's branch that gives a handshake up as its answer byte leaves, but a bench run
+  with that branch deleted passes too: the 0x03 substitution then answers the frame and the handshake ends at the
+  reset end, which differs only in the first two clk_ring edges after it, where the specification promises nothing
+  (``runs/ring_reset1.rst``).
+- The ring run's scoreboard is that of 1.5, with the same exclusions and the same window of 8 clk_ring edges.
+- The sign-off's DRC deck judges 51 of the 252 windows in a run. Only the default draw ran on this layout (runs
+  ring_reset2 and release13); the other 201 windows have not been judged by the deck on it.
+- The level's faults plant four own checks' bad inputs on its layout (crossings, scan, reset, pin sites); the bad
+  inputs of the view and power comparisons run in ``make signoff-ring-reset``, the rest on release 1.0 only.
+- The recovery margin of 5 ps rests on the flow's extracted slack reading at most 0.6 ps above the sign-off's on this
+  layout (``make ring-reset-recover-margin``).
+- A whole ``make signoff`` of commit a68f850 has not been run. Run clean13 rebuilt releases 1.0 to 1.2 and 1.5 from
+  a clean clone of 0124945, whose sources of those levels are those of a68f850, and release 1.6 in the same clone
+  advanced to a68f850; the speed grade and the derivative were not rebuilt on this machine.
+
 The design has a single level, so flat timing across a hierarchy does not arise; the derivative's pair is timed with
-the copies' views and the channel's wires. For releases 1.0 to 1.2, 1.3.1, 1.4 and 1.5 no limit is believed to
+the copies' views and the channel's wires. For releases 1.0 to 1.2, 1.3.1, 1.4, 1.5 and 1.6 no limit is believed to
 misstate the requirements; for release 1.3 see above (answered in 1.3.1 by the grade's bench).

@@ -271,3 +271,14 @@ repair_drc_seed3,signoff drc,,,,,0,,efa22db,"signoff --only drc --seed 3 on the 
 repair_drc_seed4,signoff drc,,,,,0,,efa22db,"signoff --only drc --seed 4 on the repair's final layout: PASS (51 windows, 797 s)"
 repair_drc_windows1,drc windows,,,,,,,efa22db,"speed_grade/drc_windows.py over the default draw of repair1 and seeds 1 to 4: 164 of 252 windows judged, 88 not"
 ci24,ci,,,,,,,d92c8ea,".ci/run on a clean clone of d92c8ea with an empty HOME, alone: 14 steps pass in 17 min 51 s (repair model self-checks and source checks in place of 1.2's)"
+repair2,signoff,10.8,0.0,14.0,19,0,23908,50b65e0,"new machine, developers' build: make repair-gds repair-handoff THREADS=8 and the whole sign-off of pdnp_repair: figures of repair1 again (39.294 mW); 29 passed, faults failed because 1.2's final DEF, which repair_pin_sites_swapped reads, was not built"
+ring_reset_flow1,final,5.0,0.0,14.2,3,0,23908,0124945,"make ring-reset-gds THREADS=8: synthesis 74,906 cells, 52.55%, route ECO +23.1/+14.3 ps, recovery 8,612 SLVT to LVT and 10,064 LVT to RVT, final 80,367 cells, 4.6% SLVT"
+ring_reset_ci1,ci,,,,,,,0124945,"make ring-reset-ci: audits pass and the bad case fails, early sign-off PARTIAL 5 passed, placed netlist EQUIVALENT (236 s)"
+ring_reset_record,signoff,11.1,0.0,13.8,,0,23908,0124945,"whole sign-off with --record and a bench patch that only moved the cases' folder: SIGNOFF PASS, 29 checks, record written"
+ring_reset1,signoff,11.1,0.0,13.8,,0,23908,0124945,"whole sign-off: SIGNOFF PASS 30 checks, faults 4 of 4, 39.44 mW and 1.31 mW leakage; coverage 701 of 704 lines, 269 of 271 branches (the expire branch unreached)"
+release12,signoff release,11.1,0.0,13.8,,0,23908,0124945,"--release beside the lock, -j 6: SIGNOFF PASS 30 checks, faults 4 of 4"
+ring_reset_checks1,own checks,,,,,,,0124945,"ring-reset-checks, pin sites, view changes, equiv-final, breakdown, power compare, recovery margin, each with its bad input: all pass; insertion 242.6 ps, skew 28.0 ps, crossings 13.5/17.7 ps, vectorless drop 2.52%, margin 0.6 ps"
+ring_reset2,signoff,11.1,0.0,13.8,,0,23908,a68f850,"whole sign-off with the long-reset rounds: SIGNOFF PASS 30 checks, record 17 of 17, faults 4 of 4; coverage 100% of lines and branches, mutants 100% and 100%"
+ring_reset_checks2,own checks,,,,,,,a68f850,"breakdown, power compare and its bad input, recovery margin on run ring_reset2: the figures of ring_reset_checks1 (+0.144 mW against 1.5)"
+release13,signoff release,11.1,0.0,13.8,,0,23908,a68f850,"--release beside the lock, -j 8: SIGNOFF PASS 30 checks, record 17 of 17, faults 4 of 4 (21 min)"
+clean13,signoff,11.1,0.0,13.8,3,0,23908,a68f850,"clean clone of 0124945, empty HOME: make signoff-repair THREADS=8 (46 min, 1.5 SIGNOFF PASS 30, stopped at the power comparison for want of 1.2's sign-off run); power-only 1.2 run, clone advanced to a68f850, repair's remaining checks, make signoff-ring-reset (36 min, 7.9 GiB): SIGNOFF PASS 30, every own check passes, final DEF identical to the developers' build"
