@@ -887,12 +887,12 @@ replaces 1.5, and 1.2, in place (``eco/ring_reset/rtl.patch``, ``runs/ring_reset
 .. list-table::
    :header-rows: 1
 
-   * - Fault in releases 1.2 to 1.5
+   * - Fault in releases 1.0 to 1.5
      - Mend
    * - A read path reset within the handshake of a ring request whose frame has no byte for the answer, such as a
        read cut after its address bytes, held the node's handshake, because the register file acknowledges no
-       request after its reset until it has seen the request line low. The next four requests (two in 1.2, 1.3.1
-       and 1.4) were answered 0x02 and not executed.
+       request after its reset until it has seen the request line low. The next four requests (two in 1.0 to 1.4,
+       which have the node of 1.2) were answered 0x02 and not executed.
      - The node gives a waiting handshake up when it sees the reset end, marks the request 0x03 if no answer came,
        and accepts a request from the third clk_ring edge after that (``doc/interface.rst``, Read path reset seen
        from the ring).
@@ -1026,7 +1026,9 @@ min 49 s on a clean clone of commit a450be5 beside run clean10 (run ci21). On a 
 clean clone of commit d6d8d49 beside run clean11, over its aim because clean11's eight threads shared the 15 cores (run
 ci22), and in 17 min 16 s on a clean clone of commit 53b8608 with an empty HOME, beside one DRC draw for its first
 minutes (run ci23). With the checks of release 1.5 in place of those of 1.2 and the repair's model self-checks, CI
-passed all 14 steps in 17 min 51 s alone on a clean clone of commit d92c8ea with an empty HOME (run ci24).
+passed all 14 steps in 17 min 51 s alone on a clean clone of commit d92c8ea with an empty HOME (run ci24). With the
+checks and model self-checks of release 1.6 in place of those of 1.5, CI passed all 14 steps in 15 min 3 s alone on a
+clean clone of commit c14efcf with an empty HOME (run ci25).
 
 The grade's source checks (lock, design, bench, coverage and mutants of ``signoff/pdnp_speed_grade.toml``, ``make
 sg-ci-signoff``) moved from CI to ``make signoff``, whose whole sign-off of the grade contains them. With them CI
