@@ -1228,8 +1228,10 @@ Release 1.6:
   reset end, which differs only in the first two clk_ring edges after it, where the specification promises nothing
   (``runs/ring_reset1.rst``).
 - The ring run's scoreboard is that of 1.5, with the same exclusions and the same window of 8 clk_ring edges.
-- The sign-off's DRC deck judges 51 of the 252 windows in a run. Only the default draw ran on this layout (runs
-  ring_reset2 and release13); the other 201 windows have not been judged by the deck on it.
+- The sign-off's DRC deck judges 51 of the 252 windows in a run. The default draw (run ring_reset2) and seeds 1 to 4
+  (runs ring_reset_drc_seed1 to 4, ``signoff run signoff/pdnp_ring_reset.toml --only drc --seed N``) passed on the
+  layout and together judged 165 windows (``speed_grade/drc_windows.py`` over the five draws); the other 87 have not
+  been judged by the deck on this layout.
 - The level's faults plant four own checks' bad inputs on its layout (crossings, scan, reset, pin sites); the bad
   inputs of the view and power comparisons run in ``make signoff-ring-reset``, the rest on release 1.0 only.
 - The recovery margin of 5 ps rests on the flow's extracted slack reading at most 0.6 ps above the sign-off's on this

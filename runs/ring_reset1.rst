@@ -193,5 +193,7 @@ gave a final DEF identical to the developers' build's, its whole sign-off SIGNOF
 faults 4 of 4), and every own check and bad input passed with the figures of ring_reset_checks1. The first part took 46
 min 24 s.
 
-Not run: the DRC deck's other draws on this layout (``--seed``), so 201 of its 252 windows are unjudged, and a whole
-``make signoff`` of the commit.
+The DRC deck's draws with seeds 1 to 4 on the same layout (``signoff run signoff/pdnp_ring_reset.toml --only drc --seed
+N -j 3``, four side by side, 11 min each, runs ring_reset_drc_seed1 to 4) all passed, and with the default draw of run
+ring_reset2 judged 165 of the 252 windows (``speed_grade/drc_windows.py --def build/ring_reset/build/flow/11_final.def``
+over the five run folders); the other 87 have not been judged. A whole ``make signoff`` of the commit has not been run.

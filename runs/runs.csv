@@ -283,3 +283,8 @@ ring_reset_checks2,own checks,,,,,,,a68f850,"breakdown, power compare and its ba
 release13,signoff release,11.1,0.0,13.8,,0,23908,a68f850,"--release beside the lock, -j 8: SIGNOFF PASS 30 checks, record 17 of 17, faults 4 of 4 (21 min)"
 clean13,signoff,11.1,0.0,13.8,3,0,23908,a68f850,"clean clone of 0124945, empty HOME: make signoff-repair THREADS=8 (46 min, 1.5 SIGNOFF PASS 30, stopped at the power comparison for want of 1.2's sign-off run); power-only 1.2 run, clone advanced to a68f850, repair's remaining checks, make signoff-ring-reset (36 min, 7.9 GiB): SIGNOFF PASS 30, every own check passes, final DEF identical to the developers' build"
 ci25,ci,,,,,,,c14efcf,".ci/run on a clean clone of c14efcf with an empty HOME, alone: 14 steps pass in 15 min 3 s (the model self-checks and source checks of 1.6 in place of those of 1.5)"
+ring_reset_drc_seed1,signoff drc,,,,,0,,a68f850,"signoff --only drc --seed 1 -j 3 on release 1.6's final layout: PASS (51 windows, 637 s)"
+ring_reset_drc_seed2,signoff drc,,,,,0,,a68f850,"signoff --only drc --seed 2 -j 3 on release 1.6's final layout: PASS (51 windows, 669 s)"
+ring_reset_drc_seed3,signoff drc,,,,,0,,a68f850,"signoff --only drc --seed 3 -j 3 on release 1.6's final layout: PASS (51 windows, 642 s)"
+ring_reset_drc_seed4,signoff drc,,,,,0,,a68f850,"signoff --only drc --seed 4 -j 3 on release 1.6's final layout: PASS (51 windows, 659 s)"
+ring_reset_drc_windows1,drc windows,,,,,,,a68f850,"speed_grade/drc_windows.py over the default draw of ring_reset2 and seeds 1 to 4: 165 of 252 windows judged, 87 not"
